@@ -1,0 +1,148 @@
+=============
+Design review
+=============
+
+The architecture was checked before design work by working concrete cases
+through it. Each row gives a fault with its failing case, its severity, the fix
+adopted or the reason for none, and the test or run that covers it. Rows R13 to
+R17 were found in a second check of the revised architecture. Testbench runs
+are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 31 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A node holds tag 9 while both of its ports then stream tag 7 in step,
+       and a merge-first rule keeps tag 9 until the stream ends, so its
+       reduction never closes.
+     - high
+     - The oldest candidate leaves in each cycle, merged with the oldest
+       matching candidate, and an input that would overfill the buffer waits
+       in its source register.
+     - ``directed`` (one port of each pair a cycle late in an in-step stream)
+       and the held-flit age assertion
+   * - R2
+     - Two reductions of tag 7 in flight at once are merged, and two roots of
+       weight 16 wrap the 5-bit weight to 0 and reopen the entry.
+     - high
+     - A tag is not reused before its previous result has left the result
+       port, and flits merge only when their weights stay within the total.
+     - ``random`` with result-port stalls, checking all sums, and the
+       merged-weight assertion
+   * - R3
+     - A flit whose read is captured on the edge that writes its tag from two
+       update cycles earlier gets the old word, and no forwarding source
+       matches.
+     - medium
+     - The update register drives the write, and a write-back register keeps
+       the written sum and tag as a second forwarding source.
+     - ``directed`` (same-tag flits 1 to 4 update cycles apart in each bank,
+       with a release and a new reduction between)
+   * - R4
+     - With totals of 2 the hub absorbs only two flits per cycle, and tags
+       spread at random give about 2.6.
+     - medium
+     - The rate of four is guaranteed only with the four roots on four banks
+       and totals averaging at least four, and the random-spread rate is
+       reported.
+     - ``throughput`` (spread rate and random-spread rate)
+   * - R5
+     - With clears crossing as toggles, a configuration reset alone returns
+       the toggle to 0 and the core clears a new error.
+     - medium
+     - Clears use a four-phase handshake, so a reset on either side can only
+       withdraw a request.
+     - ``resets`` (each domain alone, after odd and even numbers of clears, in
+       each cycle of a clear)
+   * - R6
+     - Tag 5 with total 2 at port 0 and later total 3 at port 9 is released
+       after the second flit with no error.
+     - medium
+     - None, since a bank keeps no total per entry. The opening total
+       governs, different totals are not merged, and the case is specified as
+       not detected.
+     - ``directed`` (disagreeing totals, specified outcome)
+   * - R7
+     - The ``cfg_clk`` domain has a few hundred flip-flops against about
+       20,000 on ``clk``, so 16 chains split by domain cannot be balanced
+       within 10%.
+     - medium
+     - 15 chains on ``clk`` balanced within 10% and a 16th chain of the
+       ``cfg_clk`` flip-flops.
+     - floorplan and scan check, scan shift simulation
+   * - R8
+     - With the closed state steering the adder operand, the bank update path
+       takes about 1,180 ps at the slow corner.
+     - high
+     - The closed state selects between the sum and the lanes alone after the
+       adder.
+     - placed timing at SS
+   * - R9
+     - Quarter load on ports 0, 4, 8 and 12 comes to about 52% of full load.
+     - high
+     - Quarter load is ports 0 to 3 with the spread case reported, counts are
+       gated in groups of four, macro clocks are gated and an empty result
+       queue is bypassed.
+     - power script (idle, quarter, spread quarter, full)
+   * - R10
+     - A tree node's compare, pick, select and 32-bit add take about 1,110 ps
+       at D = 2, and all-SLVT at D = 4 breaks the 25% limit.
+     - medium
+     - The lane data runs one cycle behind the tags, with operand registers
+       and the adder in the next cycle, and the latency stays at 8.
+     - placed timing at SS, ``latency``
+   * - R11
+     - At D = 2 about 63,000 cells are placed against 50,000, because hold,
+       macro-pin, clock and repair buffers were left out.
+     - medium
+     - The estimate is given per D, D is set after the first synthesis, and
+       the planned size is corrected if even D = 1 is far off.
+     - first synthesis and placement, cell counts per D
+   * - R12
+     - A macro's two 25 fF clock pins on a finished BUFx4 leaf give about
+       128 ps of slew against the kit's 60 ps.
+     - medium
+     - Each macro's gated clocks get a dedicated buffer beside the macro before
+       the tree is built.
+     - clock tree report, clock-pin slew at sign-off
+   * - R13
+     - A bank acceptance rule with no queue slot for the flit being accepted
+       loses a release under a long result-port stall.
+     - high
+     - A bank accepts only when its free queue slots exceed the flits in its
+       pipeline, and an assertion checks that the queue never overflows.
+     - ``random`` with the result port stalled until the queues fill
+   * - R14
+     - A LEF abstract that obstructs the reserved M7 tracks stops the top from
+       routing over the block.
+     - high
+     - The reserved tracks are blocked only for the block's own router and
+       fill, and the LEF leaves them free.
+     - floorplan check, hand-off LEF check
+   * - R15
+     - A core reset alone leaves half-finished reductions whose partial sums
+       join later flits of the same tag.
+     - medium
+     - A core reset abandons all unfinished reductions, and the PEs withdraw
+       pending flits and restart the affected reductions.
+     - ``resets``
+   * - R16
+     - Extraction of the block misses the coupling between M7 signal wires and
+       the top's wires on the reserved tracks beside them.
+     - medium
+     - No signal routes on M7. Signals use M2 to M6 and M7 carries only the
+       supply straps.
+     - routing-layer check in the floorplan check
+   * - R17
+     - A clear issued while the core is in reset has no defined answer and can
+       block the register port.
+     - medium
+     - The write is acknowledged at once and the request withdrawn, since the
+       reset clears the bits.
+     - ``resets``
