@@ -1,0 +1,100 @@
+module rdh_crossbar
+  import rdh_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic test_enable,
+
+  input  logic [3:0] lane_valid,
+  input  logic [4*TAG_W-1:0] lane_tag,
+  input  logic [4*TOTAL_W-1:0] lane_total,
+  input  logic [4*WEIGHT_W-1:0] lane_weight,
+  input  logic [4*DATA_W-1:0] lane_data,
+  output logic [3:0] lane_taken,
+
+  input  logic [3:0] bank_ready,
+  output logic [3:0] bank_valid,
+  output logic [4*TAG_W-1:0] bank_tag,
+  output logic [4*TOTAL_W-1:0] bank_total,
+  output logic [4*WEIGHT_W-1:0] bank_weight,
+  output logic [4*DATA_W-1:0] bank_data
+);
+
+  logic [3:0][1:0] pointer;
+  logic [3:0][1:0] next_pointer;
+  logic [3:0][3:0] request;
+  logic [3:0][3:0] grant;
+
+  // requests by bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < 4; l++) begin
+        request[b][l] = lane_valid[l] && (lane_tag[TAG_W*l +: 2] == 2'(b)) && bank_ready[b];
+      end
+    end
+  end
+
+  // round robin per bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic found;
+      grant[b] = '0;
+      next_pointer[b] = pointer[b];
+      found = 1'b0;
+      for (int offset = 0; offset < 4; offset++) begin
+        logic [1:0] lane;
+        lane = pointer[b] + 2'(offset);
+        if (request[b][lane] && !found) begin
+          grant[b][lane] = 1'b1;
+          next_pointer[b] = lane + 2'd1;
+          found = 1'b1;
+        end
+      end
+    end
+  end
+
+  // steering
+  always_comb begin
+    lane_taken = '0;
+    bank_valid = '0;
+    bank_tag = '0;
+    bank_total = '0;
+    bank_weight = '0;
+    bank_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_valid[b] = |grant[b];
+      for (int l = 0; l < 4; l++) begin
+        lane_taken[l] = lane_taken[l] | grant[b][l];
+        bank_tag[TAG_W*b +: TAG_W] = bank_tag[TAG_W*b +: TAG_W] | (lane_tag[TAG_W*l +: TAG_W] & {TAG_W{grant[b][l]}});
+        bank_total[TOTAL_W*b +: TOTAL_W] = bank_total[TOTAL_W*b +: TOTAL_W] | (lane_total[TOTAL_W*l +: TOTAL_W] & {TOTAL_W{grant[b][l]}});
+        bank_weight[WEIGHT_W*b +: WEIGHT_W] = bank_weight[WEIGHT_W*b +: WEIGHT_W] | (lane_weight[WEIGHT_W*l +: WEIGHT_W] & {WEIGHT_W{grant[b][l]}});
+        bank_data[DATA_W*b +: DATA_W] = bank_data[DATA_W*b +: DATA_W] | (lane_data[DATA_W*l +: DATA_W] & {DATA_W{grant[b][l]}});
+      end
+    end
+  end
+
+  // grant pointers
+  logic clk_pointer;
+  rdh_clock_gate u_gate_pointer (.clk(clk), .enable((|bank_valid) | rst), .test_enable(test_enable), .gated_clk(clk_pointer));
+
+  always_ff @(posedge clk_pointer) begin
+    if (rst) begin
+      pointer <= '0;
+    end else begin
+      pointer <= next_pointer;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert (!bank_valid[b] || bank_ready[b]);
+      end
+      for (int l = 0; l < 4; l++) begin
+        assert (!lane_taken[l] || (lane_valid[l] && bank_valid[lane_tag[TAG_W*l +: 2]]));
+      end
+    end
+  end
+
+endmodule
