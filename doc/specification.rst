@@ -235,9 +235,17 @@ candidate that satisfies the merge rule, if there is one. Inputs that did not
 leave are written into the buffer, input a before input b. An input that would
 overfill the buffer is not accepted and waits in its source register. To keep
 the ready path short, the node decides acceptance from its buffer occupancy at
-the start of the cycle. Input a needs one free entry, and input b needs two, or
-one when input a is not valid. The ready signals therefore do not depend on the
-output side.
+the start of the cycle and from the input valid signals. Normally input a needs
+one free entry, and input b needs two, or one when input a is not valid. With
+that rule alone, input b could wait for ever while one entry stays occupied and
+input a streams other tags. The node therefore keeps one priority bit. When
+input b was refused while input a was accepted, b gets the first claim next
+time, so it needs one free entry and input a needs two, or one when input b is
+not valid. The ready signals do not depend on the output side.
+
+With D = 1 the rule never accepts both inputs in one cycle, so a node at D = 1
+never merges and cannot reach the same-tag throughput. D is therefore at least
+2 in this design.
 
 The rule has three consequences that the testbench checks with assertions. A
 node never drops a flit. No flit waits behind one that arrived later, so a flit

@@ -200,9 +200,17 @@ module rdh_combine
     end
   end
 
+  // checks start after the first reset, since the state is arbitrary before it
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_enabled) begin
       for (int p = 0; p < 2; p++) begin
         assert (!first_merge[p] || {1'b0, root_weight_lane[2*p]} + {1'b0, root_weight_lane[2*p+1]} <= {1'b0, root_total_lane[2*p]});
         assert (!second_merge[p] || {1'b0, first_weight[p]} + {1'b0, first_weight[p+2]} <= {1'b0, first_total[p]});

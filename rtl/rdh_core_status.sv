@@ -260,9 +260,17 @@ module rdh_core_status
   assign snap_open_tags = {{(32 - OPEN_W){1'b0}}, snap_open_reg};
   assign snap_error = {7'b0, snap_tag_reg, 14'b0, snap_bits_reg};
 
+  // checks start after the first reset, since the state is arbitrary before it
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_enabled) begin
       assert (open_tags <= OPEN_MAX);
       assert (OPEN_W'(close_count) <= open_tags + OPEN_W'(open_count));
     end

@@ -85,9 +85,17 @@ module rdh_crossbar
     end
   end
 
+  // checks start after the first reset, since the state is arbitrary before it
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_enabled) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!bank_valid[b] || bank_ready[b]);
       end

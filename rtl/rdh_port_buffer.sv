@@ -92,9 +92,17 @@ module rdh_port_buffer
     skid_data <= in_data;
   end
 
+  // checks start after the first reset, since the state is arbitrary before it
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_enabled) begin
       assert (!(in_take && skid_valid));
     end
   end

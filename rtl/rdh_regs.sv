@@ -164,9 +164,17 @@ module rdh_regs
     cfg_rdata <= read_data;
   end
 
+  // checks start after the first reset, since the state is arbitrary before it
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_enabled) begin
       assert (!(snap_req && clear_req));
       assert (!(cfg_ack && answer));
     end

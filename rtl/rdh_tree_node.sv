@@ -357,9 +357,17 @@ module rdh_tree_node
     assign out_data[LANE_W*l +: LANE_W] = op0[LANE_W*l +: LANE_W] + op1[LANE_W*l +: LANE_W];
   end
 
+  // checks start after the first reset, since the state is arbitrary before it
+  logic checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_enabled <= 1'b1;
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_enabled) begin
       for (int k = 0; k < CANDS; k++) begin
         assert (!keep[k] || placed[k]);
       end
