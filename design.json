@@ -31,7 +31,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=throughput", "+test=spread", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=random +seed=3", "+test=directed", "+test=registers", "+test=resets_core +seed=1",
+                 "+test=resets_cfg +seed=1 +verilator+rand+reset+2 +verilator+seed+7", "+test=workload"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rdh_model.py",

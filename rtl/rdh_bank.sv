@@ -331,11 +331,14 @@ module rdh_bank
   assign pipeline_flits = 3'(input_valid) + 3'(read_valid) + 3'(release_pending);
   assign in_ready = queue_free > pipeline_flits;
 
-  // checks start after the first reset, since the state is arbitrary before it
+  // checks start after two cycles of reset, since the state and the reset
+  // synchronizer's own output are arbitrary before that
+  logic reset_seen = 1'b0;
   logic checks_enabled = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    reset_seen <= rst;
+    if (rst && reset_seen)
       checks_enabled <= 1'b1;
   end
 

@@ -260,11 +260,14 @@ module rdh_core_status
   assign snap_open_tags = {{(32 - OPEN_W){1'b0}}, snap_open_reg};
   assign snap_error = {7'b0, snap_tag_reg, 14'b0, snap_bits_reg};
 
-  // checks start after the first reset, since the state is arbitrary before it
+  // checks start after two cycles of reset, since the state and the reset
+  // synchronizer's own output are arbitrary before that
+  logic reset_seen = 1'b0;
   logic checks_enabled = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    reset_seen <= rst;
+    if (rst && reset_seen)
       checks_enabled <= 1'b1;
   end
 

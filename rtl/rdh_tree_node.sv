@@ -357,11 +357,14 @@ module rdh_tree_node
     assign out_data[LANE_W*l +: LANE_W] = op0[LANE_W*l +: LANE_W] + op1[LANE_W*l +: LANE_W];
   end
 
-  // checks start after the first reset, since the state is arbitrary before it
+  // checks start after two cycles of reset, since the state and the reset
+  // synchronizer's own output are arbitrary before that
+  logic reset_seen = 1'b0;
   logic checks_enabled = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    reset_seen <= rst;
+    if (rst && reset_seen)
       checks_enabled <= 1'b1;
   end
 
