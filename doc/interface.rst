@@ -345,8 +345,13 @@ The hub guarantees the figures below. The testbench reports them as
    * - Spread throughput
      - at least 4 flits per cycle
      - In each cycle the four tree roots carry tags of four different banks
-       (for example one port per tree), the totals average at least four, and
-       ``res_ready`` is high.
+       (for example one port per tree), the totals average at least four,
+       ``res_ready`` is high, and no two banks release a sum in the same
+       cycle. A bank whose release has to wait in its result queue refuses
+       flits for that cycle, because the credit rule keeps a queue slot for
+       every flit in its pipeline. With the trees in phase, so that the banks
+       release together, the run +test=spread measured 3.65 flits per cycle
+       (figure spread_aligned_flits_per_cycle, commit 4207d78).
    * - Random spread
      - none, reported
      - Tags spread over the banks at random give a lower rate, which the

@@ -322,7 +322,8 @@ The rates below are counted in flits accepted at the PE ports per cycle, with
        the totals average at least four.
      - at least 4
      - Each bank takes one flit per cycle, and the results stay within the
-       result port's one per cycle.
+       result port's one per cycle in every cycle. Releases of several banks
+       in one cycle stall the banks whose release waits in a queue.
    * - Tags spread over the banks at random.
      - below 4, reported
      - Two lanes for one bank hold the combine stage for a cycle. The planning
