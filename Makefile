@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+THREADS := 8
+NODE_DEPTH ?= 2
+
+BUILD := build/rdh
+ORFS_WORK := $(BUILD)/orfs
+VARIANT := depth$(NODE_DEPTH)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/rdh/$(VARIANT)
+NETLIST := $(ORFS_RESULTS)/1_2_yosys.v
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The platform sets DONT_USE_CELLS with '=', so the full list is given on the command line.
+# DFFHQx4 has no scan twin, and the RVT cells are read only for the port driver.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+export DONT_USE
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS) \
+	NODE_DEPTH=$(NODE_DEPTH) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
+
+# $(1) is the stage, $(2) the log's name if it differs
+RUN_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(BUILD)/1_synth.v BUILD=$(BUILD) \
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(or $(2),$(1)).log 2>&1 \
+	|| { tail -n 20 $(BUILD)/logs/$(or $(2),$(1)).log; exit 1; }
+
+.PHONY: all synth depths floorplan global_place place ci clean FORCE
+all: place
+
+# content stamps: a stamp is rewritten only when the content of its inputs changes
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@(echo "$(NODE_DEPTH) $(DONT_USE)"; sha256sum $(STAMP_INPUTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/stamps/synth_$(VARIANT).sha: STAMP_INPUTS = $(RTL_FILES) flow/config.mk constraints/rdh_func.sdc
+$(BUILD)/stamps/floorplan.sha: STAMP_INPUTS = flow/floorplan.tcl flow/load.tcl
+$(BUILD)/stamps/global_place.sha: STAMP_INPUTS = flow/global_place.tcl flow/load.tcl scripts/scan_stitch.tcl
+$(BUILD)/stamps/place.sha: STAMP_INPUTS = flow/place.tcl flow/load.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/check.sha: STAMP_INPUTS = flow/check.tcl flow/load.tcl constraints/rdh_func.sdc constraints/rdh_shift.sdc
+
+# synthesis
+synth: $(BUILD)/1_synth.v $(BUILD)/synth_$(VARIANT).rpt
+$(BUILD)/1_synth.v: $(NETLIST)
+	cp -p $< $@
+$(NETLIST): $(BUILD)/stamps/synth_$(VARIANT).sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+$(BUILD)/synth_$(VARIANT).rpt: $(NETLIST) scripts/synth_counts.py
+	python3 scripts/synth_counts.py $(NETLIST) $(ORFS_WORK)/reports/asap7/rdh/$(VARIANT)/synth_stat.txt > $@
+	cat $@
+
+# cell counts at the other node buffer depths, for sizing only
+depths:
+	$(MAKE) $(BUILD)/synth_depth1.rpt NODE_DEPTH=1
+	$(MAKE) $(BUILD)/synth_depth2.rpt NODE_DEPTH=2
+	$(MAKE) $(BUILD)/synth_depth4.rpt NODE_DEPTH=4
+
+# floorplan, pins, macros and power grid
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan.sha
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call RUN_OPENROAD,floorplan)
+
+# scan replacement, global placement and chain stitching
+global_place: $(BUILD)/global_place.odb
+$(BUILD)/global_place.odb: $(BUILD)/floorplan.odb $(BUILD)/stamps/global_place.sha
+	$(call RUN_OPENROAD,global_place)
+
+# repair and detailed placement
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb: $(BUILD)/global_place.odb $(BUILD)/stamps/place.sha scripts/layout_image.py
+	$(call RUN_OPENROAD,place)
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/place.def $(BUILD)/rdh_place.png $(PLATFORM_DIR)
+	cat $(BUILD)/reports/place_summary.rpt
+
+# checks held in CI, through global placement
+ci: $(BUILD)/check.ok
+$(BUILD)/check.ok: $(BUILD)/global_place.odb $(BUILD)/stamps/check.sha
+	rm -f $@
+	MODE=func $(call RUN_OPENROAD,check,check_func)
+	MODE=shift $(call RUN_OPENROAD,check,check_shift)
+	touch $@
+
+clean:
+	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.rpt $(BUILD)/*.ok
+
+# test and sign-off targets

@@ -1,0 +1,91 @@
+source flow/load.tcl
+
+read_db $build/global_place.odb
+read_sdc constraints/rdh_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair at SS with the functional constraints
+# The SDC already holds the 5% derates and the uncertainty, so no extra margin is given here.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/place.odb
+write_def $build/place.def
+
+# reports
+estimate_parasitics -placement
+set reports $build/reports
+report_worst_slack -max > $reports/place_summary.rpt
+report_tns >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+
+set cells 0
+set slvt 0
+set flops 0
+set gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+  if {[string match SDFH* $name]} {
+    incr flops
+  }
+  if {[string match ICG* $name]} {
+    incr gates
+  }
+}
+set summary [open $reports/place_summary.rpt a]
+puts $summary "standard cells (no taps) $cells, flops $flops, clock gates $gates"
+puts $summary [format "SLVT cells %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $reports/place_worst.rpt
+
+# named paths
+# Cells keep their module instance path in their names, so each unit is found by name.
+set all_cells [get_cells *]
+proc report_unit {label option objects} {
+  global reports
+  if {![llength $objects]} {
+    error "no cell matches the $label paths"
+  }
+  set file [open $reports/place_paths.rpt a]
+  puts $file "\n$label: worst path $option [llength $objects] objects"
+  close $file
+  report_checks -path_delay max $option $objects -fields {slew capacitance fanout} -digits 1 >> $reports/place_paths.rpt
+}
+
+close [open $reports/place_paths.rpt w]
+foreach {label option pattern} {
+  bank_update -to g_bank*u_bank/update_sum*
+  bank -through g_bank*u_bank/*
+  tree_node -through g_tree*/*
+  combine -through u_combine/*
+  crossbar -through u_crossbar/*
+} {
+  set cells {}
+  foreach cell $all_cells {
+    if {[string match $pattern [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  report_unit $label $option $cells
+}
+set macros [get_cells -filter "ref_name == fakeregfile_128x64" *]
+report_unit macro_read -through [get_pins -of_objects $macros -filter "direction == output"]
