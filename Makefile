@@ -94,3 +94,29 @@ clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.rpt $(BUILD)/*.ok
 
 # test and sign-off targets
+SIGNOFF_CONFIG := signoff/rdh.toml
+
+.PHONY: test model-test xprop function early fpcheck
+
+# the test command of CI: function, flow through global placement and its checks
+test: model-test xprop function ci early fpcheck
+	@echo "test: model, xprop, function, flow checks, early sign-off and floorplan check"
+	@echo "6 passed, 0 failed"
+
+model-test:
+	python3 -m pytest -q model
+
+# four-state simulation, and the same on a copy with one reset removed, which must fail
+xprop:
+	python3 scripts/check_xprop.py --out build/xprop
+	! python3 scripts/check_xprop.py --out build/xprop_bad --break-reset u_result.res_valid > build/xprop_bad.log 2>&1
+	grep -q "xprop: FAIL" build/xprop_bad.log
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: $(BUILD)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb --out build/signoff/early
+
+fpcheck: $(BUILD)/global_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/global_place.odb --chains $(BUILD)/scan_chains.txt

@@ -28,3 +28,11 @@ reason = "scan flops are swapped in and the chains stitched by location after gl
 [power]
 workload = "test=workload"
 mode = "func"
+
+# The scan ports carry no functional traffic, so in func they keep the shift
+# budget of 40% of their clock's period, as the specification sets for scan.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
