@@ -96,7 +96,7 @@ clean:
 # test and sign-off targets
 SIGNOFF_CONFIG := signoff/rdh.toml
 
-.PHONY: test model-test xprop function early fpcheck
+.PHONY: test model-test xprop function early fpcheck image
 
 # the test command of CI: function, flow through global placement and its checks
 test: model-test xprop function ci early fpcheck
@@ -120,3 +120,7 @@ early: $(BUILD)/global_place.odb
 
 fpcheck: $(BUILD)/global_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/global_place.odb --chains $(BUILD)/scan_chains.txt
+
+# layout picture for the README, generated from the placed design
+image: $(BUILD)/place.odb
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/place.def doc/images/rdh_place.png $(PLATFORM_DIR) 560

@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image, platform = sys.argv[1], sys.argv[2], sys.argv[3]
+pixels = int(sys.argv[4]) if len(sys.argv) > 4 else 1200
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -65,4 +66,4 @@ for number, (kind, colour) in enumerate(colours.items()):
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 1200, 1200)
+view.save_image(image, pixels, pixels)
