@@ -118,6 +118,11 @@ module rdh_bank
   assign match_update = read_valid && input_entry == read_entry;
   assign match_writeback = update_valid && input_entry == update_entry;
 
+  // a forwarded flit leaves the macros unread
+  logic macro_read;
+
+  assign macro_read = input_valid && !match_update && !match_writeback;
+
   always_ff @(posedge read_clk) begin
     read_tag <= input_tag;
     read_weight <= input_weight;
@@ -133,7 +138,7 @@ module rdh_bank
   rdh_sram_2p u_sram_low (
     .clk(clk),
     .test_enable(test_enable),
-    .read_enable(input_valid),
+    .read_enable(macro_read),
     .read_addr(input_entry),
     .read_data(macro_data[63:0]),
     .write_enable(update_valid),
@@ -144,7 +149,7 @@ module rdh_bank
   rdh_sram_2p u_sram_high (
     .clk(clk),
     .test_enable(test_enable),
-    .read_enable(input_valid),
+    .read_enable(macro_read),
     .read_addr(input_entry),
     .read_data(macro_data[127:64]),
     .write_enable(update_valid),
@@ -207,9 +212,11 @@ module rdh_bank
   end
 
   // write-back register
+  // Only a flit that will read it two update cycles later loads the
+  // write-back register; its match is known one cycle ahead.
   rdh_clock_gate u_gate_writeback (
     .clk(clk),
-    .enable(update_valid),
+    .enable(input_valid && match_writeback),
     .test_enable(test_enable),
     .gated_clk(writeback_clk)
   );

@@ -168,22 +168,36 @@ module rdh_combine
     assign second_op0[l] = second_op0_q;
 
     // partner operands
+    // A lone flit leaves the partner operand unloaded and masked, so its
+    // register is clocked only for a merge and the adder input stays at zero.
     if (l % 2 == 0) begin : g_first_partner
+      logic clk_first_partner;
+      logic first_pair_q;
       logic [DATA_W-1:0] first_op1_q;
+      rdh_clock_gate u_gate_first_partner (.clk(clk), .enable(advance && first_merge[l/2]), .test_enable(test_enable), .gated_clk(clk_first_partner));
       always_ff @(posedge clk_first) begin
+        first_pair_q <= first_merge[l/2];
+      end
+      always_ff @(posedge clk_first_partner) begin
         first_op1_q <= next_first_op1[l/2];
       end
-      assign first_op1[l] = first_op1_q;
+      assign first_op1[l] = first_op1_q & {DATA_W{first_pair_q}};
     end else begin : g_first_single
       assign first_op1[l] = '0;
     end
 
     if (l < 2) begin : g_second_partner
+      logic clk_second_partner;
+      logic second_pair_q;
       logic [DATA_W-1:0] second_op1_q;
+      rdh_clock_gate u_gate_second_partner (.clk(clk), .enable(advance && second_merge[l]), .test_enable(test_enable), .gated_clk(clk_second_partner));
       always_ff @(posedge clk_second) begin
+        second_pair_q <= second_merge[l];
+      end
+      always_ff @(posedge clk_second_partner) begin
         second_op1_q <= next_second_op1[l];
       end
-      assign second_op1[l] = second_op1_q;
+      assign second_op1[l] = second_op1_q & {DATA_W{second_pair_q}};
     end else begin : g_second_single
       assign second_op1[l] = '0;
     end
