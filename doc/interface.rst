@@ -383,16 +383,19 @@ register or port, or states that the order is free.
      - Forwarding from the update and write-back registers gives the exact
        sum in all cases.
    * - Two roots carry flits of different tags for one bank in one cycle.
-     - The crossbar grants one per cycle in round-robin order and the others
-       wait. The order in which they reach the bank is free.
+     - The crossbar grants one per cycle and the others wait. Each bank keeps
+       a round-robin pointer over the four combine lanes, and a grant starts
+       the search at the lane after the last one granted to that bank. The
+       sums do not depend on the order.
    * - ``res_ready`` is held low.
      - The result register holds. The banks stop accepting when their queues
        could overflow, no release is lost, and ``pe_ready`` falls as the
        buffers fill. Traffic resumes when ``res_ready`` rises.
    * - Several banks hold results in one cycle.
-     - The result port takes them in round-robin order over the banks. The
-       order of results across tags is free, and results of one tag leave in
-       reduction order.
+     - The result port takes them in round-robin order over the banks,
+       starting at the bank after the last one served. A user must accept
+       results of different tags in any order, and results of one tag leave
+       in reduction order.
    * - Protocol errors occur in two banks in one cycle.
      - Both error bits are set as applicable. If no bit was set before, the tag
        of the lower-numbered bank is recorded.
