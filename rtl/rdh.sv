@@ -51,9 +51,11 @@ module rdh
   logic [PORTS-1:0] port_enable_cfg;
   logic [PORTS-1:0] port_enable;
 
+  // The enables leave a core reset at 0 and follow the register two cycles
+  // later, so a port disabled before the reset ends never shows pe_ready.
   rdh_sync #(
     .WIDTH(PORTS),
-    .RESET_VALUE({PORTS{1'b1}})
+    .RESET_VALUE({PORTS{1'b0}})
   ) u_port_enable_sync (
     .clk(clk),
     .rst(rst),
