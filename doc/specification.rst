@@ -682,27 +682,72 @@ planning figure. Scan replacement adds about 0.07 µm² to each flip-flop and th
 placed buffers about 500 µm², which brings the placed utilization to about 54%.
 
 The outline is fixed at RTL freeze from the first synthesis and does not move
-afterwards. The measured figures are entered in the table below.
+afterwards. The table compares the planning estimates with the figures measured
+at commit 473b8be.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 20 20 26
 
    * - Figure
      - Planning estimate
-     - First synthesis
+     - Measured
+     - Run
    * - D
      - 2
-     - not yet measured
+     - 2
+     - ``make depths``
    * - synthesized cells
      - 55,000
-     - not yet measured
+     - 89,921
+     - ``make depths``
+   * - flip-flops
+     - 20,900
+     - 20,694
+     - ``make depths``
+   * - clock gates
+     - 260
+     - 308
+     - ``make depths``
    * - synthesized cell area
      - 8,800 µm²
-     - not yet measured
+     - 13,305 µm²
+     - ``make floorplan``
    * - core side
      - 155 µm
-     - not yet measured
+     - 183.870 µm
+     - ``make floorplan``
+   * - utilization at the floorplan
+     - 46%
+     - 46.0%
+     - ``make floorplan``
+   * - placed cells
+     - 63,000
+     - 86,545
+     - ``make place``
+   * - placed utilization
+     - 54%
+     - 49.6%
+     - ``make place``
+   * - SLVT share of placed cells
+     - at most 25%
+     - 13.5%
+     - ``make place``
+
+D = 2 is the smallest depth at which a node merges (see Node rule). Synthesis
+gives 79,876 cells at D = 1, 89,921 at D = 2 and 115,188 at D = 4, so no depth
+comes near 50,000 placed cells, and the planned size was corrected rather than
+the function cut. The estimate left out
+an inverter beside most flip-flops (about 11,000 cells), because the kit's
+flip-flop has only an inverted output, and the adders are mapped without the
+kit's adder cells for speed.
+
+The synthesized cell area is the sum of the standard-cell outlines that the
+floorplan counts. The synthesis report gives 15,505 µm², which includes the
+macros' Liberty area of 2,201 µm². The core side is therefore
+sqrt((13,305 + 2,247) / 0.46) = 183.87 µm, rounded to whole sites and rows.
+The die adds a margin of eight rows (2.160 µm) on each side and is
+188.190 x 188.190 µm.
 
 Floorplan
 =========
@@ -732,10 +777,12 @@ Pins
      - 110
 
 The pins of each PE port sit together, so a port's 144 wires enter the block
-as one group beside the tree that serves it. On a 155 µm edge the 1,152 pins of
-an input edge are one pin per 0.135 µm, about one pin in three tracks at the
-0.048 µm pitch of M4 and M5, and this edge density is the main source of
-congestion. Pins are on signal layers only, not on M7.
+as one group beside the tree that serves it. On the 183.87 µm core edge of
+commit 473b8be (``make floorplan``) the 1,152 pins of an input edge average one
+pin per 0.160 µm. Within a port they sit on every second track of M4 or M5
+(0.096 µm), so each port takes 13.7 µm of its 23.0 µm share of the edge. This
+edge density is the main source of congestion. Pins are on signal layers only,
+not on M7.
 
 Placement
 ---------
@@ -747,6 +794,8 @@ the core, bank 0 at the north. In each bank the two macros face each other,
 one mirrored about the vertical axis, so that their pin edges (the macro pins
 are on one long edge, on M4) point at each other. The bank logic sits between
 the two pin edges, which keeps the forwarding loop and both read paths short.
+In the floorplan of commit 473b8be (``make floorplan``) the channel between the
+two macros of a bank is 18.4 µm wide and the gap between banks is 11.76 µm.
 The result arbiter and the result register lie between the banks and the east
 edge, and the register block lies near the north edge.
 
@@ -769,12 +818,13 @@ block's own router and for fill, and the LEF abstract leaves them free, so that
 the top can route over the block.
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps. The M7 straps
-are minimum-width wires (0.032 µm) on unreserved tracks. The kit allows M7
-wires of 0.032 µm, 0.160 µm and wider only, a wire wider than 0.032 µm needs
-0.072 µm of spacing, and the two unreserved tracks between reserved ones leave
-0.032 µm to each reserved wire. A wide strap would therefore cover a reserved
-track, while a track-width strap keeps both neighbours free. The M7 straps are
-the block's supply pins, and the top joins them from its M8 straps.
+are minimum-width wires (0.032 µm), each centred between two reserved tracks,
+so that 0.064 µm stays clear on either side. The kit allows M7 wires of
+0.032 µm or of 0.160 µm and wider, and a wire wider than 0.032 µm needs
+0.072 µm of spacing, so a wide strap would cover a reserved track. The
+straps are therefore many and narrow: VSS at x = 3.376 + 2.688 n µm and VDD
+at x = 4.720 + 2.688 n µm, 68 of each. They are the block's supply pins, and
+the top joins them from its M8 straps.
 
 Static IR drop is at most 2% on each rail. This is the block's share, and the
 drop in the top's grid adds to it. The analysis uses 1.5 mW for each macro at
@@ -863,9 +913,10 @@ Scan
 
 Full scan uses 15 chains on ``clk`` and a 16th chain holding the ``cfg_clk``
 flip-flops, on ``scan_in[15]`` and ``scan_out[15]``. The 15 ``clk`` chains are
-balanced within 10%, at about 1,380 flip-flops each for D = 2. The ``cfg_clk``
-flip-flops get a chain of their own because their few hundred could not be
-balanced with the ``clk`` chains. The chains are stitched by location after
-global placement, so ``scan_out`` is tied low in the RTL. During shift
+balanced within 10% and hold 1,375 to 1,376 flip-flops each at D = 2. The 63
+``cfg_clk`` flip-flops get a chain of their own, so that no chain crosses
+between the two clocks (commit 473b8be, ``make place``). The chains are
+stitched by location after global placement, so ``scan_out`` is tied low in
+the RTL. During shift
 ``scan_en`` opens all clock gates through their test enables, and shift runs at
 10 ns.

@@ -1,0 +1,274 @@
+==============================
+Amethyst-RDH Integration Notes
+==============================
+
+The reduction hub ``rdh`` is delivered as one flat hard macro of the ASAP7 kit
+with a core clock of 1.0 GHz. It uses M1 to M7 and leaves M8 and M9 to the
+top, which routes over the block on reserved M7 tracks and brings the supply
+down from M8. The function and the ports are described in *Amethyst-RDH
+Specification* and *Amethyst-RDH Interface*. The outline and pin figures
+below are from the floorplan of commit 473b8be (``make floorplan``).
+
+Outline
+=======
+
+The block is a square of 188.190 x 188.190 µm with its origin at the lower
+left corner. The core lies 2.160 µm inside each edge, from (2.160, 2.160) to
+(186.030, 186.030) µm.
+
+The block is placed in orientation R0, with its origin at an x that is a
+multiple of 0.192 µm and a y that is a multiple of 0.048 µm. The reserved M7
+tracks then fall on the top's M7 tracks (0.064 µm pitch) and the pins on the
+top's M4 and M5 tracks (0.048 µm pitch).
+
+Pins
+====
+
+The signal pins sit on M4 on the west and east edges and on M5 on the south
+and north edges, each on a track of its layer. A pin is 0.024 µm wide and
+reaches 0.192 µm into the block from the edge. Each bus runs from its lowest
+bit to its highest in the direction given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 56 10 18
+
+   * - Edge
+     - Layer
+     - Pins in order
+     - Count
+     - Pin centres (µm)
+   * - west
+     - M4
+     - PE ports 0 to 7 from north to south. Within port *p*, from north:
+       ``pe_valid``, ``pe_ready``, then the port's bits of ``pe_tag``
+       (9\ *p* to 9\ *p*\ +8), ``pe_count`` (5\ *p* to 5\ *p*\ +4) and
+       ``pe_data`` (128\ *p* to 128\ *p*\ +127). The 144 pins of a port are
+       0.096 µm apart and centred on its eighth of the core edge.
+     - 1,152
+     - port 0 at y = 181.404 to 167.676, port 7 at 20.508 to 6.780
+   * - south
+     - M5
+     - PE ports 8 to 15 from west to east, each in the same order from west.
+     - 1,152
+     - port 8 at x = 6.780 to 20.508, port 15 at 167.676 to 181.404
+   * - east
+     - M4
+     - ``res_valid``, ``res_ready``, ``res_tag`` and ``res_data`` from north
+       to south, 0.624 µm apart.
+     - 139
+     - y = 137.148 to 51.036
+   * - north
+     - M5
+     - From west: ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``,
+       ``cfg_addr``, ``cfg_wdata``, ``cfg_ack`` and ``cfg_rdata``, 0.192 µm
+       apart. Then ``rst_n`` and ``clk``. Then
+       ``scan_en``, ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on
+       to ``scan_out[15]``, 0.192 µm apart.
+     - 110
+     - register port x = 77.676 to 91.884, ``rst_n`` 93.900, ``clk``
+       94.284, scan 96.300 to 102.444
+
+``make views`` writes the pin order of the final layout to
+``build/rdh/views/rdh_pin_order.txt``. After a header line it has one line per
+signal pin (edge, index along the edge, pin, layer, x and y in µm), edge by
+edge in the order west, south, east, north. The west and east edges are listed
+from north to south and the south and north edges from west to east. The
+supply pins are not listed.
+
+Reserved M7 tracks
+==================
+
+The top owns every third M7 track over the whole block, at
+x = 0.016 + 0.192 j µm from the block origin (j = 0, 1, 2 and so on, 981
+tracks across the outline). These are the kit's M7 tracks k = 0, 3, 6 and so
+on at the 0.064 µm pitch. In the layout an obstruction of the track's wire
+width covers each reserved track over the full height of the die, so the
+block's router and fill keep their spacing from it and no block metal lies on
+it.
+
+The LEF abstract leaves a column free along each reserved track, the wire plus
+the M7 spacing of 0.032 µm on each side, and the same around each supply pin.
+The rest of M7 is obstructed, so the top can route on M7 over the block only on
+the reserved tracks. The block has no metal on M8 or M9.
+
+Supply
+======
+
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps. Each is a
+minimum-width wire of 0.032 µm over the full core height, centred midway
+between two reserved tracks, so it keeps 0.064 µm from the reserved wire on
+each side. M7 allows no width between 0.032 µm and 0.160 µm, and a wider strap
+would cover a reserved track. The straps alternate between the nets 1.344 µm
+apart (seven reserved pitches), so each net repeats every 2.688 µm (14 reserved
+pitches). The centre lines are at
+
+* x = 3.376 + 2.688 n µm for ``VSS``, and
+* x = 4.720 + 2.688 n µm for ``VDD``,
+
+68 straps of each net across the core. Below them the block's grid has M5 and
+M6 straps and M1 and M2 rails, and M5 straps over each macro reach its M4
+supply bars.
+
+The top joins the pins from M8 straps, which run east to west and therefore
+cross every M7 pin. The M8 pitch sets the interval between feed points along
+each pin. The top's M8 straps must repeat at most every 13.44 µm for each net
+(168 M8 tracks), with ``VDD`` and ``VSS`` 6.72 µm apart, and the first ``VSS``
+strap at most 6.72 µm above the block's lower edge. The block's static IR-drop
+analysis takes its feed points where M8 straps at exactly this pitch cross the
+M7 pins, so a denser top grid only lowers the drop.
+
+The block's share of the chip's IR-drop budget is 2% of the supply on each
+rail, counted from its M7 pins. The drop in the top's grid down to those pins
+adds to it.
+
+Clocks
+======
+
+``clk`` (1.0 ns) and ``cfg_clk`` (4.0 ns, asynchronous to ``clk``) enter on the
+north edge. ``clk`` drives a balanced tree with the clock gates as
+intermediate levels and a buffer beside each macro clock pin. ``cfg_clk``
+drives a small separate tree for the register block.
+
+The port budgets of the block's constraints (*Amethyst-RDH Specification*,
+section Constraints) count from the mean clock arrival at the block's
+registers, not from the clock pins, so the insertion delay of the block's
+tree does not eat them. The top meets them when its registers on each
+interface see the clock at the same time as the block's registers, that is,
+when the clock reaches the block's clock pin earlier than those registers by
+the insertion delay below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Insertion delay, clock pin to mean register arrival
+     - SS
+     - FF
+   * - ``clk``
+     - [routed figure, to be entered]
+     - [routed figure, to be entered]
+   * - ``cfg_clk``
+     - [routed figure, to be entered]
+     - [routed figure, to be entered]
+
+The figures are taken from the routed design.
+
+Resets
+======
+
+``rst_n`` resets the core and ``cfg_rst_n`` the configuration domain. Both are
+active low and asynchronous, and each passes through its own reset
+synchronizer, so the top needs no timing relation between a reset and either
+clock. Each reset must be held low for at least 32 ``clk`` cycles and at least
+8 ``cfg_clk`` cycles, with both clocks running.
+
+A core reset alone holds ``pe_ready`` and ``res_valid`` low, abandons every
+unfinished reduction and every result not yet transferred, and clears the
+counters and error bits. The register port keeps working, STATUS bit 0 reads 1,
+and reads of the core registers return 0. The PEs must withdraw their pending
+flits before ``rst_n`` is released and restart the abandoned reductions.
+
+A configuration reset alone holds ``cfg_ack`` low and returns the registers to
+their reset values (PORT_ENABLE 0xFFFF). The core keeps running, and its error
+bits and counters survive.
+
+The block accepts the two releases in either order. The top should release
+``cfg_rst_n`` first and ``rst_n`` after it, so that software can set
+PORT_ENABLE before the PEs start. Software then reads STATUS until bit 0 is 0
+before it relies on ERROR, FLITS, RESULTS or OPEN_TAGS.
+
+Hand-off views
+==============
+
+The views are built from the final database. Their targets are defined in
+``flow/backend.mk``, and each rebuilds the stages before it when their inputs
+have changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - View
+     - File under ``build/rdh/``
+     - Target
+     - Content
+   * - GDS
+     - ``6_final.gds``
+     - ``make finish``
+     - Layout with fill. The kit has no layout of ``fakeregfile_128x64``, so
+       the eight macros are empty cells in the stream.
+   * - LEF
+     - ``views/rdh.lef``
+     - ``make views``
+     - Abstract with the pins, the outline and the M7 columns described
+       above.
+   * - Liberty, SS
+     - ``views/rdh_SS.lib``
+     - ``make views``
+     - Timing model of mode ``func`` at SS.
+   * - Liberty, FF
+     - ``views/rdh_FF.lib``
+     - ``make views``
+     - Timing model of mode ``func`` at FF.
+   * - netlist
+     - ``views/rdh.v``
+     - ``make views``
+     - Final netlist without fillers and taps, with the scan chains.
+   * - SPEF
+     - ``views/rdh.spef``
+     - ``make views``
+     - One extraction with the kit's rules, used at both corners.
+   * - SDC
+     - ``views/rdh_func.sdc``, ``views/rdh_shift.sdc``
+     - ``make views``
+     - Constraints of the two modes.
+   * - pin order
+     - ``views/rdh_pin_order.txt``
+     - ``make views``
+     - Signal pins edge by edge, as described under Pins.
+
+Each Liberty model is written in a session that loads only its own corner,
+because with several corners loaded the fast model received the slow
+clock-to-output times. The models are written from the functional constraints
+without the input driving cells (``views/rdh_SS.sdc`` and
+``views/rdh_FF.sdc``), since the model writer would otherwise count the
+driver's delay into every arc. Both SDC files source the clock-arrival
+procedures of the sign-off installation (``/opt/signoff/sdc.tcl``) to set the
+port delays, so a timing run that reads them needs that file.
+
+Scan
+====
+
+Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain
+15 the ``cfg_clk`` flip-flops, so no chain crosses between the clocks. Chain
+*i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan
+input of every flip-flop and opens every clock gate through its test enable,
+and it must be held low in functional operation. Shift runs at 10 ns on both
+clocks (mode ``shift``). In the run of commit 473b8be (``make place``) the
+``clk`` chains hold 1,375 or 1,376 flip-flops and chain 15 holds 63.
+
+The chains are stitched by location after global placement. Each ``clk`` chain
+runs down one vertical strip of the core and up the next, so both of its ends
+lie near the scan pins on the north edge. A synchronizer's first stage never
+ends a chain. The stitching (``make global_place``) writes the order to
+``build/rdh/scan_chains.txt``, with a header line for each chain (number, clock, ports and length) followed by
+its flip-flops from ``scan_in`` to ``scan_out``.
+
+The kit's scan flip-flop (SDFH) has only an inverted output, and the output of
+each flip-flop drives the scan input of the next, so each flip-flop inverts the
+data once as it shifts on. The first flip-flop of a chain loads the bit at
+``scan_in`` as it is, the flip-flop at position *i* from ``scan_in`` (counting
+from 0) holds it inverted *i* times, and a chain of an odd number of
+flip-flops delivers the complement of the shifted sequence at ``scan_out``. A
+pattern generator must model these inversions, and must take the chain
+lengths from the final netlist, since they change with each placement.
+
+Estimates
+=========
+
+The macros have only a typical timing view, which the flow uses at SS and FF
+with a derate of 10%. Every timing figure of a path through a macro, and the
+block's slack on those paths, is therefore an estimate. The macro models carry
+no power, so the static IR drop and the power figures use 1.5 mW for each
+macro at 1 GHz, and they are estimates too.
