@@ -94,6 +94,8 @@ clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.rpt $(BUILD)/*.ok
 
 # test and sign-off targets
+include flow/backend.mk
+
 SIGNOFF_CONFIG := signoff/rdh.toml
 
 .PHONY: test model-test xprop function early fpcheck image
@@ -124,3 +126,25 @@ fpcheck: $(BUILD)/global_place.odb
 # layout picture for the README, generated from the placed design
 image: $(BUILD)/place.odb
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/place.def doc/images/rdh_place.png $(PLATFORM_DIR) 560
+
+# full sign-off from a clean checkout: every stage to GDS, the views, signoff's own run and the project's checks;
+# every check runs, and the target fails unless the verdict is PASS and every own check passed
+.PHONY: signoff own-checks final-fpcheck scan-shift power-windows
+signoff: $(BUILD)/6_final.gds views
+	python3 scripts/power_sources.py $(BUILD)/6_final.odb signoff/rdh.sources.toml
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/rdh || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/rdh/report.json'))['verdict'] != 'PASS')" || status=1; \
+	exit $$status
+
+own-checks: xprop final-fpcheck scan-shift power-windows
+
+final-fpcheck: $(BUILD)/6_final.odb
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
+
+scan-shift: $(BUILD)/6_final.odb
+	python3 scripts/scan_shift.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
+
+power-windows: $(BUILD)/6_final.odb
+	python3 scripts/power_windows.py --odb $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef
