@@ -1,4 +1,4 @@
-include = "signoff/rdh.limits.toml"
+include = ["signoff/rdh.limits.toml", "signoff/rdh.sources.toml"]
 design = "design.json"
 patience = 4
 
