@@ -1,0 +1,92 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% derate and 30 ps uncertainty; hold is at SS and
+FF. A dash means the stage did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - depth study
+     - 473b8be
+     - synthesis at D = 1, 2, 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 79,876 / 89,921 / 115,188
+     - 001
+   * - first placement
+     - 473b8be
+     - detailed placement
+     - +12.1 (ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 86,545
+     -
+   * - trial clock tree
+     - 473b8be
+     - clock tree, development run
+     - -0.8, then +3.9 with balance buffers
+     - -0.8, then 0
+     - -64.9 SS / -42.1 FF, then +6.7 SS / -5.5 FF
+     - -
+     - -
+     - 3,089 clock buffers
+     -
+   * - trial global route
+     - 473b8be
+     - global route on M2 to M6
+     - -
+     - -
+     - -
+     - 0 after extra iterations (20 min)
+     - -
+     - -
+     -
+   * - power estimate
+     - 473b8be
+     - placed and trial clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - quarter/full 40.2% placed, 41.4% with the tree
+     - 003
+   * - frozen RTL placement
+     - e51ddf5
+     - detailed placement
+     - +24.0 (ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 93,432 (14.8% SLVT)
+     -
+   * - power estimate
+     - e51ddf5
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - quarter/full 38.9%, idle/full 1.6%
+     - 003
+
+The bench figures are recorded in record 002 and in the README.
