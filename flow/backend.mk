@@ -1,0 +1,70 @@
+# clock tree, routing, finishing, ECO and hand-off views
+
+# Liberty of one corner (SS, TT or FF), in the order that sets the time unit from the cells.
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+CORNER_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))) \
+	$(foreach vt,LVT SLVT,$(wildcard $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_*.lib)) \
+	$(wildcard $(NLDM)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib.gz) \
+	$(NLDM)/fakeregfile_128x64.lib
+CORNERS_ENV = SLOW_LIBS="$(call CORNER_LIBS,SS)" FAST_LIBS="$(call CORNER_LIBS,FF)" TYPICAL_LIBS="$(call CORNER_LIBS,TT)"
+
+# GDS merge
+# The register file macro has no GDS, so its cell stays empty in the stream.
+KLAYOUT ?= klayout
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile_128x64
+
+# An ECO reads sign-off's parasitics when they are given, the flow's own otherwise.
+ECO_SLOW_SPEF ?= $(BUILD)/6_final.spef
+ECO_FAST_SPEF ?= $(BUILD)/6_final.spef
+
+.PHONY: cts route finish eco views
+
+$(BUILD)/stamps/cts.sha: STAMP_INPUTS = flow/cts.tcl flow/backend.mk constraints/rdh_func.sdc
+$(BUILD)/stamps/route.sha: STAMP_INPUTS = flow/route.tcl flow/backend.mk constraints/rdh_func.sdc
+$(BUILD)/stamps/finish.sha: STAMP_INPUTS = flow/finish.tcl flow/backend.mk constraints/rdh_func.sdc scripts/layout_image.py
+$(BUILD)/stamps/eco.sha: STAMP_INPUTS = flow/eco.tcl flow/backend.mk constraints/rdh_func.sdc
+$(BUILD)/stamps/views.sha: STAMP_INPUTS = flow/views.tcl flow/backend.mk constraints/rdh_func.sdc constraints/rdh_shift.sdc
+
+# macro clock buffers, clock tree and timing repair at both corners
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/place.odb $(BUILD)/stamps/cts.sha
+	$(CORNERS_ENV) $(call RUN_OPENROAD,cts)
+	cat $(BUILD)/reports/cts_summary.rpt
+
+# global route, antenna repair and detailed route
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/stamps/route.sha
+	$(CORNERS_ENV) $(call RUN_OPENROAD,route)
+	cat $(BUILD)/reports/route_summary.rpt
+
+# fill, final database, netlist, parasitics, GDS and picture
+finish: $(BUILD)/6_final.gds
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/finish.sha
+	$(CORNERS_ENV) $(call RUN_OPENROAD,finish)
+	cat $(BUILD)/reports/final_summary.rpt
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY) $(KLAYOUT) -zz -rd design_name=rdh -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/6_final.def $(BUILD)/rdh_final.png $(PLATFORM_DIR)
+
+# timing ECO on the final database
+eco: $(BUILD)/7_eco.odb
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(BUILD)/stamps/eco.sha
+	$(CORNERS_ENV) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) $(call RUN_OPENROAD,eco)
+	cat $(BUILD)/reports/eco_summary.rpt
+
+# hand-off views: abstract, netlist, parasitics, constraints and pin order, then one Liberty model a corner
+views: $(BUILD)/views/rdh.lef $(BUILD)/views/rdh_SS.lib $(BUILD)/views/rdh_FF.lib
+$(BUILD)/views/rdh.lef: $(BUILD)/6_final.odb $(BUILD)/stamps/views.sha
+	$(call RUN_OPENROAD,views)
+
+$(BUILD)/views/rdh_%.lib: $(BUILD)/6_final.odb $(BUILD)/stamps/views.sha
+	VIEW_CORNER=$* VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call RUN_OPENROAD,views,views_$*)

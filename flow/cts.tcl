@@ -1,0 +1,253 @@
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+
+read_db $build/place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# corners
+# Setup is closed at SS and hold at SS and FF. TT is loaded for the clock slew report only.
+define_corners slow fast typical
+foreach file $::env(SLOW_LIBS) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIBS) { read_liberty -corner fast $file }
+foreach file $::env(TYPICAL_LIBS) { read_liberty -corner typical $file }
+set_dont_use $::env(DONT_USE)
+
+read_sdc constraints/rdh_func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# scan enable tree
+# scan_en reaches every scan flop and clock gate, but the constraints hold it at a constant,
+# so the repair in placement leaves it unbuffered. The case analysis is lifted for one repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# macro clock buffers
+# Each macro clock pin is 25 fF and has a clock gate of its own, so no macro sits on a net of
+# registers and the pins stay connected while the tree is built. A buffer beside each pin
+# drives it, and the branch balance below aligns it with the registers.
+set macro_buffers {}
+set macros [get_cells -filter "ref_name == fakeregfile_128x64" *]
+foreach macro $macros {
+  set box [[sta::sta_to_db_inst $macro] getBBox]
+  foreach pin [get_pins -of_objects $macro -filter is_clock] {
+    set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+      set x [expr {double([$box xMin]) / $dbu}]
+    } else {
+      set x [expr {double([$box xMax]) / $dbu}]
+    }
+    set name [string trim [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _] _]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+      -buffer_name ${name}_buffer -net_name $name
+    lappend macro_buffers ${name}_buffer
+  }
+}
+detailed_placement
+
+# clock tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -dont_use_dummy_load
+repair_clock_nets
+detailed_placement
+
+# The constraints are read again once the tree is built and its parasitics are estimated,
+# so that the port delays follow the mean clock arrival at the registers.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/rdh_func.sdc
+
+# clock pin slew
+# A few registers on the trunks sit far from their buffer and exceed the kit's clock slew
+# limit of 60 ps at TT. Each gets a buffer halfway along its wire.
+proc clock_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set typical [list [sta::find_scene typical]]
+  return [tcl::mathfunc::max [$vertex slew_scenes_string rise $typical max 0 1] \
+    [$vertex slew_scenes_string fall $typical max 0 1]]
+}
+
+set slew_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {[clock_slew $pin] > 60.0} {
+    set sink [[sta::sta_to_db_pin $pin] getAvgXY]
+    set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getAvgXY]
+    set location [list [expr {([lindex $sink 1] + [lindex $driver 1]) / 2.0 / $dbu}] \
+      [expr {([lindex $sink 2] + [lindex $driver 2]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+      -buffer_name clock_slew_${slew_buffers}_ -net_name clock_slew_${slew_buffers}_
+    incr slew_buffers
+  }
+}
+estimate_parasitics -placement
+
+# gated branch balance
+# The tree builder balances the clock gates against each other only coarsely, and their
+# registers spread over about 80 ps at SS. Each branch whose registers are clocked early gets
+# a buffer at its clock input in every round, until it is within 10 ps (about half the delay
+# of the buffer) of the latest gated branch of its clock. A register outside every gated branch
+# is a branch of its own, and it sets no target since a single late one would delay them all.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The timer counts one clock pin of each macro as a register clock, so both are added.
+set registers [dict create]
+foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $macros -filter is_clock]] {
+  dict set registers $pin 1
+}
+set branches {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set input [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  set sinks {}
+  foreach pin [clock_sinks [[sta::sta_to_db_pin $output] getNet]] {
+    if {[dict exists $registers $pin]} {
+      lappend sinks $pin
+      dict unset registers $pin
+    }
+  }
+  if {[llength $sinks]} {
+    lappend branches [list $input $sinks]
+  }
+}
+set gated [llength $branches]
+foreach pin [dict keys $registers] {
+  lappend branches [list $pin [list $pin]]
+}
+
+set targets [dict create]
+foreach branch [lrange $branches 0 [expr {$gated - 1}]] {
+  lassign $branch input sinks
+  set clock [get_name [get_property $input clocks]]
+  set mean [mean_arrival $sinks]
+  if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} {
+    dict set targets $clock $mean
+  }
+}
+set balance_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  set early {}
+  foreach branch $branches {
+    lassign $branch input sinks
+    set clock [get_name [get_property $input clocks]]
+    if {[dict exists $targets $clock] && [mean_arrival $sinks] < [dict get $targets $clock] - 10.0} {
+      lappend early $input
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach input $early {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $input]] getLocation]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input \
+      -location [lmap value $location {expr {double($value) / $dbu}}] \
+      -buffer_name clock_balance_${balance_buffers}_ -net_name clock_balance_${balance_buffers}_
+    incr balance_buffers
+  }
+  estimate_parasitics -placement
+}
+puts "clock balance: [llength $branches] branches, $balance_buffers buffers in $round rounds"
+detailed_placement
+estimate_parasitics -placement
+read_sdc constraints/rdh_func.sdc
+
+# timing repair at both corners
+# The delay cells (HB*) are barred with the other weak cells but are freed for hold repair:
+# every input has a minimum delay of zero and needs about 60 ps of hold delay at its register.
+repair_timing -setup -repair_tns 100 -max_passes 10
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}]
+repair_timing -hold -hold_margin 10
+set_dont_use $::env(DONT_USE)
+detailed_placement
+check_placement -verbose
+
+write_db $build/4_cts.odb
+
+# reports
+estimate_parasitics -placement
+set reports $build/reports
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_skew -hold >> $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
+
+set report [open $reports/cts_summary.rpt w]
+foreach {corner side} {slow max fast max slow min fast min} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%-5s %s  worst %8.1f ps  total %10.1f ps" $corner \
+    [expr {$side eq "max" ? "setup" : "hold "}] \
+    [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+}
+
+# register clock arrival at each corner
+dict for {clock pins} [::clock_arrival::latencies] {
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend arrivals $corner [expr {$time * 1e12}]
+    }
+  }
+  dict for {corner times} $arrivals {
+    set times [lsort -real $times]
+    puts $report [format "%s %-7s arrival at %d registers: min %.1f  mean %.1f  max %.1f ps" $clock $corner \
+      [llength $times] [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+  }
+}
+
+# clock pin slew at the typical corner
+set worst 0.0
+set over 0
+foreach pin [get_pins -of_objects [get_cells *] -filter is_clock] {
+  set slew [clock_slew $pin]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > 60.0} {
+    incr over
+  }
+}
+puts $report [format "clock pin slew at typical: worst %.1f ps at %s, %d pins over 60 ps" $worst $worst_pin $over]
+
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+    incr buffers
+  }
+}
+puts $report "clock tree buffers $buffers, balance buffers $balance_buffers, slew buffers $slew_buffers, macro clock buffers [llength $macro_buffers]"
+close $report

@@ -1,0 +1,57 @@
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+set reports $build/reports
+
+read_db $build/5_route.odb
+set block [ord::get_db_block]
+
+# filler cells
+# Decap cells carry M1 shapes that can break spacing to routed wires, so only plain fillers go in.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER" && [string match FILLER* [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# final netlist without physical-only cells
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# parasitics for the views and the final timing
+define_corners slow fast
+foreach file $::env(SLOW_LIBS) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIBS) { read_liberty -corner fast $file }
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+set ::clock_tree_built 1
+read_sdc constraints/rdh_func.sdc
+
+set report [open $reports/final_summary.rpt w]
+foreach {corner side} {slow max fast max slow min fast min} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%-5s %s  worst %8.1f ps  total %10.1f ps" $corner \
+    [expr {$side eq "max" ? "setup" : "hold "}] \
+    [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+}
+close $report
+report_design_area >> $reports/final_summary.rpt

@@ -1,0 +1,101 @@
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+set reports $build/reports
+
+read_db $build/4_cts.odb
+
+# corners
+define_corners slow fast
+foreach file $::env(SLOW_LIBS) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIBS) { read_liberty -corner fast $file }
+set_dont_use $::env(DONT_USE)
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/rdh_func.sdc
+
+proc report_slack {title file} {
+  set report [open $file a]
+  puts $report $title
+  foreach {corner side} {slow max fast max slow min fast min} {
+    set scene [sta::find_scene $corner]
+    set worst [sta::worst_slack_scene $scene $side]
+    set total [sta::total_negative_slack_scene_cmd $scene $side]
+    puts $report [format "  %-5s %s  worst %8.1f ps  total %10.1f ps" $corner \
+      [expr {$side eq "max" ? "setup" : "hold "}] [expr {$worst * 1e12}] [expr {$total * 1e12}]]
+  }
+  close $report
+}
+close [open $reports/route_summary.rpt w]
+
+# global route
+# Signals stay on M2 to M6, so M7 carries only the supply straps and the reserved tracks.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3-M6 0.25
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+set log [utl::teeStringEnd]
+
+# overflow
+# Detailed routing does not clear a congested global route in reasonable time, so the
+# stage stops here and the congestion report shows where.
+set overflow 0
+foreach line [split $log "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line -> total]} {
+    set overflow $total
+  }
+}
+set report [open $reports/route_summary.rpt a]
+puts $report "global route overflow $overflow"
+close $report
+write_guides $build/route.guide
+if {$overflow > 0} {
+  write_db $build/5_1_grt_failed.odb
+  error "global route left $overflow overflow, see $reports/congestion.rpt"
+}
+
+# timing repair on global route parasitics
+estimate_parasitics -global_routing
+report_slack "global route" $reports/route_summary.rpt
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}]
+repair_timing -hold -hold_margin 10
+set_dont_use $::env(DONT_USE)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack "global route after repair" $reports/route_summary.rpt
+
+# antennas
+repair_antennas
+check_placement -verbose
+write_db $build/5_1_grt.odb
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+set report [open $reports/route_summary.rpt a]
+puts $report "detailed route violations [drt::detailed_route_num_drvs]"
+puts $report "antenna violations [ant::antenna_violation_count]"
+close $report
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+
+# The router's patches are dropped by extraction, so the database is written first.
+write_db $build/5_route.odb
+
+# timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef -corner slow $build/5_route.spef
+read_spef -corner fast $build/5_route.spef
+report_slack "detailed route, extracted" $reports/route_summary.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/route_hold.rpt
