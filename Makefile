@@ -123,9 +123,9 @@ early: $(BUILD)/global_place.odb
 fpcheck: $(BUILD)/global_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/global_place.odb --chains $(BUILD)/scan_chains.txt
 
-# layout picture for the README, generated from the placed design
-image: $(BUILD)/place.odb
-	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/place.def doc/images/rdh_place.png $(PLATFORM_DIR) 560
+# layout picture for the README, generated from the final design
+image: $(BUILD)/6_final.odb
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/6_final.def doc/images/rdh_layout.png $(PLATFORM_DIR) 560
 
 # full sign-off from a clean checkout: every stage to GDS, the views, signoff's own run and the project's checks;
 # every check runs, and the target fails unless the verdict is PASS and every own check passed

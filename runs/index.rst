@@ -88,5 +88,25 @@ FF. A dash means the stage did not reach that figure.
      - -
      - quarter/full 38.9%, idle/full 1.6%
      - 003
+   * - frozen RTL clock tree
+     - 11db628
+     - clock tree with balance buffers and repair
+     - +1.8
+     - 0
+     - -5.9 SS / -10.4 FF
+     - -
+     - -
+     - 3,069 clock and 428 balance buffers; slew 43.8 ps at TT
+     -
+   * - frozen RTL route
+     - 11db628
+     - detailed route, extracted by the flow
+     - +0.6 (-123.7 before global-route repair)
+     - 0
+     - +21.5 SS / +2.8 FF
+     - 0
+     - 0 (0 antenna)
+     - detailed route 1 h 41 min, 40 GB peak
+     -
 
 The bench figures are recorded in record 002 and in the README.
