@@ -52,9 +52,9 @@ a report, a review or a failing test.
 | SLVT share | at most 25% of cells | 14.8% of 93,432 placed cells | `make place`, commit e51ddf5 |
 | flip-flops behind clock gates | at least 92% | 99.8% | `scripts/power_windows.py` on the placed design, commit e51ddf5 |
 | static IR drop | at most 2% per rail | 0.56% VDD, 0.60% VSS at 43.8 mW, fed at the M8 crossings | `signoff run`, runs/004 |
-| idle power / full load | at most 15% | 1.6% (placed, no clock tree: an estimate) | `scripts/power_windows.py`, commit e51ddf5 |
-| quarter load / full load | at most 40% | 38.9% (placed, no clock tree: an estimate; a trial tree added 1.2 points on the earlier RTL) | `scripts/power_windows.py`, commit e51ddf5 |
-| scan | full scan, 15 chains on `clk` within 10%, one on `cfg_clk` | 15 chains of 1,375 to 1,376 flops, one of 63; shift simulation passes | `make fpcheck`, `scripts/scan_shift.py`, commit e51ddf5 |
+| idle power / full load | at most 15% | 6.8% (routed: 3.18 of 47.08 mW of standard cells) | `scripts/power_windows.py` on `6_final.odb` with the flow's SPEF, commit c9bb876 |
+| quarter load / full load | at most 40% | **missed**: 41.4% routed (19.50 of 47.08 mW; 38.9% placed before the clock tree) | `scripts/power_windows.py` on `6_final.odb`, commit c9bb876 |
+| scan | full scan, 15 chains on `clk` within 10%, one on `cfg_clk` | 15 chains of 1,375 to 1,376 flops, one of 63; shift simulation passes on the routed netlist | `make fpcheck`, `scripts/scan_shift.py` on `6_final.odb` |
 | size | about 50,000 placed cells (plan) | 89,921 synthesized at 473b8be, 93,432 placed at e51ddf5; the plan was corrected (runs/001) | `make depths`, `make place` |
 
 Function: the testbench's eleven runs pass on the RTL, with 100% line and
@@ -125,9 +125,10 @@ These cover what `signoff` does not judge:
   thin.
 - `make signoff` has not yet been run from a clean checkout in one piece; the
   stages were run one by one on this machine.
-- The power windows have not been measured on the routed netlist; the placed
-  estimate has quarter/full at 38.9%, and a clock tree added 1.2 points on
-  the earlier RTL, so the margin is thin.
+- Quarter-load power is 41.4% of full load on the routed design, against
+  40%. The clock tree is the fixed share that sets it (2.6 mW at idle,
+  6.1 mW in the quarter window); the next attempts are coarser gating of
+  idle trees' clock branches and fewer leaf buffers below the gates.
 - Mutant survivor: a tree-node ready term (`!b_valid` in input a's ready)
   that no reachable state exercises, since the priority bit implies input b
   is valid; the bench cannot show it at the ports.
