@@ -63,3 +63,32 @@ masks it otherwise, loads the write-back register only when the flit behind
 will forward from it, and reads the macros only for a flit that does not
 forward. The testbench passes unchanged. The effect is measured on the next
 placed and routed database and entered in the run table.
+
+After
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - commit
+     - idle/full
+     - quarter/full
+   * - placed, before the fix
+     - 473b8be
+     - 1.5%
+     - 40.2%
+   * - placed, after the fix
+     - e51ddf5
+     - 1.6%
+     - 38.9%
+   * - routed, flow's SPEF
+     - c9bb876
+     - 6.8%
+     - 41.4%
+
+The fix took 1.3 points off the placed ratio, but the routed clock tree
+(3,545 buffers, 2.6 mW at idle and 6.1 mW in the quarter window) adds more
+than that back. The miss stands in ``signoff/pending``. The remaining
+levers are a clock gate per tree ahead of its nodes' gates, so that idle
+trees stop their branches, and fewer leaf buffers below the gates.

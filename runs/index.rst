@@ -108,5 +108,25 @@ FF. A dash means the stage did not reach that figure.
      - 0 (0 antenna)
      - detailed route 1 h 41 min, 40 GB peak
      -
+   * - first full sign-off
+     - c9bb876
+     - signoff run on the routed design
+     - slack passes
+     - 0
+     - slack passes
+     - 0
+     - DRC pass (80 of 400 windows)
+     - electrical fails: 256 slew pins, 42 ports; IR 0.56% / 0.60%
+     - 004
+   * - routed power
+     - c9bb876
+     - routed, flow's SPEF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - quarter/full 41.4%, idle/full 6.8%
+     - 003
 
 The bench figures are recorded in record 002 and in the README.
