@@ -37,3 +37,16 @@ Next
 Both are ECO work on the routed database: ``repair_design`` with signoff's
 parasitics, and ``buffer_ports`` (or ``insert_buffer`` per port) before an
 incremental route. Both rows stand in ``signoff/pending`` until then.
+
+Verdict
+-------
+
+The run ended after 75 minutes with::
+
+    SIGNOFF FAIL rdh (not signed off): 26 passed; failed: clocks, electrical, record
+
+``clocks`` failed on 22 of 20,698 clock pins over 60 ps at TT (worst
+65.3 ps, in bank 0's result queue), and ``record`` because
+``runs/signoff.csv`` has no row yet. ``sdc``, ``constrained``,
+``exceptions``, ``routing`` and ``goals`` passed. Each miss stands in
+``signoff/pending``.
