@@ -128,13 +128,17 @@ image: $(BUILD)/6_final.odb
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/6_final.def doc/images/rdh_layout.png $(PLATFORM_DIR) 560
 
 # full sign-off from a clean checkout: every stage to GDS, the views, signoff's own run and the project's checks;
-# every check runs, and the target fails unless the verdict is PASS and every own check passed
+# every check runs, and the target fails unless the verdict is PASS and every own check passed.
+# The project's checks run beside signoff's run. The run writes its figures to runs/signoff.csv,
+# which is committed with the run's record.
 .PHONY: signoff own-checks final-fpcheck scan-shift power-windows
 signoff: $(BUILD)/6_final.gds views
 	python3 scripts/power_sources.py $(BUILD)/6_final.odb signoff/rdh.sources.toml
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/rdh || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks > build/own-checks.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/rdh || status=1; \
+	wait $$checks || status=1; \
+	cat build/own-checks.log; \
 	python3 -c "import json, sys; sys.exit(json.load(open('build/signoff/rdh/report.json'))['verdict'] != 'PASS')" || status=1; \
 	exit $$status
 

@@ -16,17 +16,13 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY := fakeregfile_128x64
 
-# An ECO reads sign-off's parasitics when they are given, the flow's own otherwise.
-ECO_SLOW_SPEF ?= $(BUILD)/6_final.spef
-ECO_FAST_SPEF ?= $(BUILD)/6_final.spef
-
 .PHONY: cts route finish eco views
 
-$(BUILD)/stamps/cts.sha: STAMP_INPUTS = flow/cts.tcl flow/backend.mk constraints/rdh_func.sdc
-$(BUILD)/stamps/route.sha: STAMP_INPUTS = flow/route.tcl flow/backend.mk constraints/rdh_func.sdc
-$(BUILD)/stamps/finish.sha: STAMP_INPUTS = flow/finish.tcl flow/backend.mk constraints/rdh_func.sdc scripts/layout_image.py
-$(BUILD)/stamps/eco.sha: STAMP_INPUTS = flow/eco.tcl flow/backend.mk constraints/rdh_func.sdc
-$(BUILD)/stamps/views.sha: STAMP_INPUTS = flow/views.tcl flow/backend.mk constraints/rdh_func.sdc constraints/rdh_shift.sdc
+$(BUILD)/stamps/cts.sha: STAMP_INPUTS = flow/cts.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/route.sha: STAMP_INPUTS = flow/route.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/finish.sha: STAMP_INPUTS = flow/finish.tcl constraints/rdh_func.sdc scripts/layout_image.py
+$(BUILD)/stamps/eco.sha: STAMP_INPUTS = flow/eco.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/views.sha: STAMP_INPUTS = flow/views.tcl constraints/rdh_func.sdc constraints/rdh_shift.sdc
 
 # macro clock buffers, clock tree and timing repair at both corners
 cts: $(BUILD)/4_cts.odb
@@ -40,9 +36,15 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/stamps/route.sha
 	$(CORNERS_ENV) $(call RUN_OPENROAD,route)
 	cat $(BUILD)/reports/route_summary.rpt
 
+# electrical ECO on the routed database: tie cells, port buffers, clock leaf twins, repair, reroute
+eco: $(BUILD)/5_eco.odb
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/eco.sha
+	$(CORNERS_ENV) $(call RUN_OPENROAD,eco)
+	cat $(BUILD)/reports/eco_summary.rpt
+
 # fill, final database, netlist, parasitics, GDS and picture
 finish: $(BUILD)/6_final.gds
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/finish.sha
+$(BUILD)/6_final.odb: $(BUILD)/5_eco.odb $(BUILD)/stamps/finish.sha
 	$(CORNERS_ENV) $(call RUN_OPENROAD,finish)
 	cat $(BUILD)/reports/final_summary.rpt
 
@@ -54,12 +56,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/6_final.def $(BUILD)/rdh_final.png $(PLATFORM_DIR)
-
-# timing ECO on the final database
-eco: $(BUILD)/7_eco.odb
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(BUILD)/stamps/eco.sha
-	$(CORNERS_ENV) ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) $(call RUN_OPENROAD,eco)
-	cat $(BUILD)/reports/eco_summary.rpt
 
 # hand-off views: abstract, netlist, parasitics, constraints and pin order, then one Liberty model a corner
 views: $(BUILD)/views/rdh.lef $(BUILD)/views/rdh_SS.lib $(BUILD)/views/rdh_FF.lib

@@ -2,7 +2,7 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set reports $build/reports
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set block [ord::get_db_block]
 
 # filler cells
@@ -34,14 +34,16 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $build/6_final.v
 
 # parasitics for the views and the final timing
-define_corners slow fast
+define_corners slow fast typical
 foreach file $::env(SLOW_LIBS) { read_liberty -corner slow $file }
 foreach file $::env(FAST_LIBS) { read_liberty -corner fast $file }
+foreach file $::env(TYPICAL_LIBS) { read_liberty -corner typical $file }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+read_spef -corner typical $build/6_final.spef
 set ::clock_tree_built 1
 read_sdc constraints/rdh_func.sdc
 
@@ -53,5 +55,22 @@ foreach {corner side} {slow max fast max slow min fast min} {
     [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
     [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
 }
+
+# electrical limits: Liberty's slew and capacitance at every corner, clock pin slew at TT
+set worst 0.0
+set over 0
+set typical [list [sta::find_scene typical]]
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [tcl::mathfunc::max [$vertex slew_scenes_string rise $typical max 0 1] \
+    [$vertex slew_scenes_string fall $typical max 0 1]]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > 60.0} {
+    incr over
+  }
+}
+puts $report [format "slew violations %d, capacitance violations %d; clock pins over 60 ps at TT %d, worst %.1f ps" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $over $worst]
 close $report
+report_check_types -max_slew -max_capacitance -violators > $reports/final_electrical.rpt
 report_design_area >> $reports/final_summary.rpt

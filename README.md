@@ -88,8 +88,8 @@ the content of its inputs changes:
     make place          # repair and detailed placement, reports, picture
     make cts            # macro clock buffers, clock tree, setup and hold repair
     make route          # global route, repair, detailed route, extraction
+    make eco            # electrical ECO on the routed database, incremental route
     make finish         # fill, final database, netlist, parasitics, GDS
-    make eco            # timing ECO on the final database
     make views          # LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order
     make signoff        # all of the above, signoff's full run and the own checks
     make depths         # synthesis at node buffer depths 1, 2 and 4
