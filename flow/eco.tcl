@@ -327,6 +327,23 @@ report_slack "after the edits, on the route stage's parasitics"
 write_db $build/5_eco_placed.odb
 
 # reroute
+# Two ECO runs stopped in the third pass of detailed routing with DRT-1231 on the same two
+# register pins, on nets that the ECO did not touch: the router found no access point when
+# it ripped them up. Their nets are routed anew from the start.
+foreach name {
+  {g_tree[1].u_tree.g_pair[0].u_node/g_entry[0].data_q[20]$_DFF_P_/SI}
+  {g_bank[0].u_bank/g_queue_slot[0].slot_data[106]$_DFF_P_/SE}
+} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $name"
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+}
+note "nets routed anew [llength $touched]"
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
