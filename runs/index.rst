@@ -129,4 +129,15 @@ FF. A dash means the stage did not reach that figure.
      - quarter/full 41.4%, idle/full 6.8%
      - 003
 
+   * - electrical ECO, runs 1 to 4
+     - 726e624 (run 4)
+     - ECO edits and repair on the routed database; incremental detailed route
+     - +6.4 before the reroute (route stage's parasitics)
+     - 0
+     - +21.5 SS / +4.0 FF before the reroute
+     - -
+     - stopped: DRT-1231 on two untouched register pins in the third pass
+     - 1 driver buffer, 215 tie cells, 43 port buffers, 3 clock twins; slew pins 261 to 6 (stale nets), clock pins over 60 ps 22 to 0
+     - 005
+
 The bench figures are recorded in record 002 and in the README.

@@ -23,8 +23,14 @@ full `signoff run` on it (runs/004) ends in SIGNOFF FAIL with 26 checks passed,
 setup and hold in both modes at every corner, DRC, LVS, equivalence, gate
 simulation and IR drop among them, except `electrical`: 256 pins over the
 slew limit and 42 ports without an input buffer, `clocks`: 22 clock pins
-at 60 to 65 ps at TT, and `record`. Each stands in
-`signoff/pending`.
+at 60 to 65 ps at TT, and `record`. Each stands in `signoff/pending`.
+The causes are known (runs/005): one tie cell driving a constant across the
+die, ports that reach more than one pin, three long clock leaf nets and one
+weak register output. The ECO stage (`make eco`) repairs all of them on the
+routed database in the flow's own timing (slew pins 261 to 6 on stale nets,
+clock pins over 60 ps 22 to 0), but its detailed route has not yet finished
+cleanly: two runs stopped with the router error DRT-1231 on two untouched
+register pins. No sign-off run has judged an ECO'd database.
 
 **RTL freeze** is declared at commit e51ddf5. The synthesized standard-cell
 area is 14,010 um2 at node depth 2, the macros add 2,247 um2, and the 46%
@@ -39,10 +45,10 @@ a report, a review or a failing test.
 | core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | WNS +0.6 ps, TNS 0 (routed, the flow's own extraction; +24.0 ps placed at ideal clocks) | `make finish`, commit 11db628 |
 | hold at SS and FF | 8 ps uncertainty | +21.5 ps at SS, +2.8 ps at FF (routed, the flow's own extraction) | `make finish`, commit 11db628 |
 | setup and hold, sign-off | both modes, slow and fast corners, 5% OCV | slack passes, 36 of 36 items | `signoff run`, runs/004 |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | **missed**: 256 pins over 320 ps (worst 2.02 ns), 42 ports unbuffered | `signoff run`, runs/004 |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | **missed**: 256 pins over 320 ps (worst 2.02 ns), 42 ports unbuffered; the ECO's edits bring the flow's count to 6 pins on stale nets and buffer 43 ports, not yet routed | `signoff run`, runs/004; `make eco`, commit 726e624, runs/005 |
 | DRC, LVS | no error beyond a stock block's | pass (DRC on 80 of 400 windows, LVS traced to cell pins) | `signoff run`, runs/004 |
 | routing | M2 to M6 for signals, reserved M7 tracks free | 0 router violations, 0 antenna violations, global route without overflow | `make route`, commit 11db628 |
-| clock tree | clock-pin slew within 60 ps at TT | 43.8 ps worst; register arrival at SS 398 to 433 ps | `make cts`, commit 11db628 |
+| clock tree | clock-pin slew within 60 ps at TT | **missed** on the routed design: 22 pins up to 65.3 ps (43.8 ps at the tree stage's estimate); the ECO's three twin buffers bring the flow's worst to 53.3 ps, not yet routed | `signoff run`, runs/004; `make eco`, commit 726e624, runs/005 |
 | configuration clock `cfg_clk` | 250 MHz | constrained; within the placed WNS above | `make place`, commit e51ddf5 |
 | port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | SDC accepted by the early sign-off in both modes | `make early`, commit a3186aa |
 | same-tag throughput | 16 flits per cycle | 16.0 | bench run `+test=throughput`, commit e51ddf5 |
@@ -59,8 +65,11 @@ a report, a review or a failing test.
 | size | about 50,000 placed cells (plan) | 89,921 synthesized at 473b8be, 93,432 placed at e51ddf5; the plan was corrected (runs/001) | `make depths`, `make place` |
 
 Function: the testbench's eleven runs pass on the RTL, with 100% line and
-branch coverage and 29 of 30 general and 17 of 20 control mutants caught
-(`make function`).
+branch coverage (`make function`; mutant figures below, from the sign-off
+run). The core-reset run disables two ports across a core reset in each of four
+rounds; it fails on a copy of the RTL with the port-enable synchronizer's old
+reset value of all ones (`pe_ready 0xffff on a disabled port`), and passes on
+the frozen RTL (commit 6349656).
 
 ## Building and testing
 
@@ -95,7 +104,8 @@ the content of its inputs changes:
     make depths         # synthesis at node buffer depths 1, 2 and 4
 
 A routed run takes about 3 hours on 8 threads; detailed routing alone takes
-1 h 41 min and up to 40 GB of memory.
+1 h 41 min and up to 40 GB of memory, and the ECO's reroute about as long
+again (runs/005).
 
 `build/` may be a link to a folder outside the checkout.
 
@@ -118,14 +128,24 @@ These cover what `signoff` does not judge:
 
 ## Open work
 
-- Electrical misses of the first sign-off run: slew on nets inside the
-  level-1 tree nodes and bank 1, and 42 unbuffered ports. They need an ECO
-  on the routed database (`repair_design` with signoff's parasitics and port
-  buffers); the ECO stage (`make eco`) has not yet run on a routed database.
+- The electrical and clock misses of the first sign-off run (runs/004) wait
+  for the ECO stage's detailed route to finish (runs/005, run 5 of commit
+  fd8b51d routes the two pins' nets anew) and for a sign-off run on its
+  database.
+- The ECO's reroute walks the whole die, about 28 minutes a pass at 41 GB,
+  as long as the first detailed route. Its edits belong before detailed
+  routing, so that a clean build routes once.
+- `make signoff` has not yet been run from a clean checkout in one piece. With
+  two detailed routes it would take about six and a half hours on 8 threads,
+  an estimate from this machine's stage times; the stages were run one by one
+  here.
+- The hand-off LEF and Liberty models are built (`make views`) but not yet
+  committed with a `[[rebuilt]]` entry, since they must come from the ECO'd
+  database.
+- `runs/signoff.csv` is not written yet: `make signoff` records the figures
+  with `--record` once a full run passes.
 - Setup closes with +0.6 ps at SS in the flow's extraction; the margin is
   thin.
-- `make signoff` has not yet been run from a clean checkout in one piece; the
-  stages were run one by one on this machine.
 - Quarter-load power is 41.4% of full load on the routed design, against
   40%. The clock tree is the fixed share that sets it (2.6 mW at idle,
   6.1 mW in the quarter window); the next attempts are coarser gating of
@@ -133,8 +153,6 @@ These cover what `signoff` does not judge:
 - Mutant survivor: a tree-node ready term (`!b_valid` in input a's ready)
   that no reachable state exercises, since the priority bit implies input b
   is valid; the bench cannot show it at the ports.
-- No bench case yet disables a port across a core reset, the case that the
-  enable synchronizer's reset value (fixed at e51ddf5) got wrong.
 - The worst paths are the combinational ready chain from a bank's credit
   through the crossbar grant and the combine stage's advance into the tree
   roots' buffer selects.
