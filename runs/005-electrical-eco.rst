@@ -130,7 +130,8 @@ first pass left about 2,500 violations to clear.
    * - 5
      - commit fd8b51d: the two pins' nets routed anew from the start, the
        remedy that ``signoff help closing`` (ASAP7 at 20,000 cells and more) gives for DRT-1231
-     - started at 19:22; its outcome is not part of this record
+     - started at 19:22; its first pass left 2,515 violations, as in runs 1
+       and 4; its later passes are not part of this record
 
 No sign-off run has judged an ECO'd database yet. The rows of
 ``signoff/pending`` for slew, port buffers and clock slew stay until one
