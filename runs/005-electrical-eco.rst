@@ -131,7 +131,8 @@ first pass left about 2,500 violations to clear.
      - commit fd8b51d: the two pins' nets routed anew from the start, the
        remedy that ``signoff help closing`` (ASAP7 at 20,000 cells and more) gives for DRT-1231
      - started at 19:22; its first pass left 2,515 violations, as in runs 1
-       and 4; its later passes are not part of this record
+       and 4; it was stopped by hand in its second pass at the end of the
+       session, so whether the remedy holds is not known
 
 No sign-off run has judged an ECO'd database yet. The rows of
 ``signoff/pending`` for slew, port buffers and clock slew stay until one
