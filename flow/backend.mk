@@ -16,12 +16,13 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY := fakeregfile_128x64
 
-.PHONY: cts route finish eco views
+.PHONY: cts edits route finish eco views
 
 $(BUILD)/stamps/cts.sha: STAMP_INPUTS = flow/cts.tcl constraints/rdh_func.sdc
-$(BUILD)/stamps/route.sha: STAMP_INPUTS = flow/route.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/edits.sha: STAMP_INPUTS = flow/edits.tcl flow/electrical.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/route.sha: STAMP_INPUTS = flow/route.tcl flow/electrical.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/finish.sha: STAMP_INPUTS = flow/finish.tcl constraints/rdh_func.sdc scripts/layout_image.py
-$(BUILD)/stamps/eco.sha: STAMP_INPUTS = flow/eco.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/eco.sha: STAMP_INPUTS = flow/eco.tcl flow/electrical.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/views.sha: STAMP_INPUTS = flow/views.tcl constraints/rdh_func.sdc constraints/rdh_shift.sdc
 
 # macro clock buffers, clock tree and timing repair at both corners
@@ -30,13 +31,19 @@ $(BUILD)/4_cts.odb: $(BUILD)/place.odb $(BUILD)/stamps/cts.sha
 	$(CORNERS_ENV) $(call RUN_OPENROAD,cts)
 	cat $(BUILD)/reports/cts_summary.rpt
 
-# global route, antenna repair and detailed route
+# electrical edits on the clock-tree database: tie cells, port buffers, clock leaf twins
+edits: $(BUILD)/5_0_edits.odb
+$(BUILD)/5_0_edits.odb: $(BUILD)/4_cts.odb $(BUILD)/stamps/edits.sha
+	$(CORNERS_ENV) $(call RUN_OPENROAD,edits)
+	cat $(BUILD)/reports/edits_summary.rpt
+
+# global route, repair, antenna repair and detailed route
 route: $(BUILD)/5_route.odb
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/stamps/route.sha
+$(BUILD)/5_route.odb: $(BUILD)/5_0_edits.odb $(BUILD)/stamps/route.sha
 	$(CORNERS_ENV) $(call RUN_OPENROAD,route)
 	cat $(BUILD)/reports/route_summary.rpt
 
-# electrical ECO on the routed database: tie cells, port buffers, clock leaf twins, repair, reroute
+# electrical ECO on the routed database, only where a limit is still missed: the same edits, repair, reroute
 eco: $(BUILD)/5_eco.odb
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/eco.sha
 	$(CORNERS_ENV) $(call RUN_OPENROAD,eco)

@@ -2,10 +2,11 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set reports $build/reports
 
-# Electrical ECO on the routed database, ahead of fill: constant nets split so that each
-# tie cell sits beside its loads, a buffer at each port that reaches more than one pin,
-# clock leaf nets that are too slow at TT split between their buffer and a twin, then slew,
-# setup and hold repair, and an incremental route of the nets whose pins changed.
+# Electrical ECO on the routed database, ahead of fill. It runs only where the routed
+# database still misses a limit: then constant nets are split so that each tie cell sits
+# beside its loads, a buffer goes at each port that reaches more than one pin, clock leaf
+# nets that are too slow at TT are split between their buffer and a twin, slew, setup and
+# hold are repaired, and the nets whose pins changed are routed again (flow/electrical.tcl).
 read_db $build/5_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,12 +32,7 @@ set ::clock_tree_built 1
 read_sdc constraints/rdh_func.sdc
 
 set summary [open $reports/eco_summary.rpt w]
-proc note {text} {
-  global summary
-  puts $summary $text
-  flush $summary
-  puts "eco: $text"
-}
+source flow/electrical.tcl
 
 proc report_slack {title} {
   note $title
@@ -47,27 +43,6 @@ proc report_slack {title} {
       [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
       [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
   }
-}
-
-# Worst clock pin slew at TT in ps, and the slew violations of data pins.
-proc clock_slew {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set typical [list [sta::find_scene typical]]
-  return [tcl::mathfunc::max [$vertex slew_scenes_string rise $typical max 0 1] \
-    [$vertex slew_scenes_string fall $typical max 0 1]]
-}
-proc report_electrical {title} {
-  set worst 0.0
-  set over 0
-  foreach pin [all_registers -clock_pins] {
-    set slew [clock_slew $pin]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > 60.0} {
-      incr over
-    }
-  }
-  note [format "%s: %d slew, %d capacitance violations; %d clock pins over 60 ps at TT, worst %.1f ps" \
-    $title [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $over $worst]
 }
 
 # The pins of every net, to find afterwards the nets that an edit touched.
@@ -91,21 +66,26 @@ proc net_pins {} {
   return $pins
 }
 
-proc master {name} {
-  set found [[ord::get_db] findMaster $name]
-  if {$found eq "NULL"} {
-    error "no cell $name"
-  }
-  return $found
-}
-
-proc place_at {inst x y} {
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-}
-
 report_slack "before"
-report_electrical "before"
+lassign [report_electrical "before" 55.0] slew_violations capacitance_violations clock_over
+set tie_nets [split_tie_nets 0]
+set port_nets [buffer_ports_beside 0]
+set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold [tcl::mathfunc::min [sta::worst_slack_scene [sta::find_scene slow] min] \
+  [sta::worst_slack_scene [sta::find_scene fast] min]]
+
+# The route stage makes these edits ahead of detailed routing, so that a clean build routes
+# once. The ECO runs only where the routed database still misses a limit; otherwise the
+# database passes unchanged, without a reroute.
+if {$slew_violations == 0 && $capacitance_violations == 0 && $clock_over == 0 && $tie_nets == 0
+    && $port_nets == 0 && $setup >= 0.0 && $hold >= 0.0} {
+  note "no limit missed: the routed database is written unchanged, without a reroute"
+  close $summary
+  write_db $build/5_eco.odb
+  exit
+}
+note "limits missed: the ECO edits and reroutes"
+
 set before [net_pins]
 set placed {}
 foreach inst [$block getInsts] {
@@ -117,7 +97,7 @@ global_route -start_incremental
 
 # weak drivers
 # repair_design leaves a weak driver at the end of a long routed wire: the last register of
-# scan chain 1 drives its chain's output port and logic with a slew of 334 ps at SS. A
+# scan chain 1 drove its chain's output port and logic with a slew of 334 ps at SS. A
 # buffer beside each register output over 290 ps takes over its net. They are found before
 # any edit, while every net still has its extracted parasitics.
 set slew_buffers 0
@@ -133,152 +113,9 @@ foreach pin [all_registers -output_pins] {
 }
 note "slew buffers beside weak drivers: $slew_buffers"
 
-# constant nets
-# Hierarchical synthesis leaves one tie cell for a constant that crosses into many modules;
-# its net ran across the die with 182 loads and a slew of 2 ns. Each cell that reads such
-# a constant gets a tie cell of its own beside it. Ties that feed only a macro's pins stay.
-set tie_cells 0
-set tie_nets 0
-foreach inst [$block getInsts] {
-  set tie_master [$inst getMaster]
-  if {![string match TIE* [$tie_master getName]]} {
-    continue
-  }
-  set output [$inst getFirstOutput]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads [dict create]
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $output} {
-      continue
-    }
-    set load [$iterm getInst]
-    if {[[$load getMaster] isBlock]} {
-      continue
-    }
-    dict lappend loads [$load getName] $iterm
-  }
-  if {[dict size $loads] <= 4} {
-    continue
-  }
-  incr tie_nets
-  dict for {name iterms} $loads {
-    set load [$block findInst $name]
-    set tie [odb::dbInst_create $block $tie_master eco_tie_${tie_cells}_]
-    set tie_net [odb::dbNet_create $block eco_tie_${tie_cells}_]
-    [$tie getFirstOutput] connect $tie_net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $tie_net
-    }
-    lassign [$load getLocation] x y
-    place_at $tie $x $y
-    incr tie_cells
-  }
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-}
-note "constant nets: $tie_nets split, $tie_cells tie cells added"
-
-# port buffers
-# Every port that reaches more than one pin gets a buffer beside it, so that the port sees
-# one known load (inputs) or one known driver (outputs). The clock ports drive the root
-# buffers of their trees already.
-set port_buffers 0
-set buffer_master [master BUFx2_ASAP7_75t_L]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF}} {
-    continue
-  }
-  if {[$bterm getName] in {clk cfg_clk} || [llength [$net getITerms]] <= 1} {
-    continue
-  }
-  set name eco_port_[string trim [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-  set port_net [odb::dbNet_create $block ${name}_net]
-  set input [$buffer findITerm A]
-  set output [$buffer findITerm Y]
-  if {[$bterm getIoType] eq "INPUT"} {
-    # loads move to the buffer's output, the port keeps its net and drives the buffer
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-    $input connect $net
-    $output connect $port_net
-  } else {
-    # the port moves to the buffer's output, the logic keeps its net
-    $bterm disconnect
-    $bterm connect $port_net
-    $input connect $net
-    $output connect $port_net
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  if {!$found} {
-    error "port [$bterm getName] has no placed pin"
-  }
-  place_at $buffer $x $y
-  incr port_buffers
-}
-note "port buffers: $port_buffers added"
-
-# clock leaf nets
-# A few leaf nets of the result queues reach registers up to 80 um from their buffer and
-# exceed the clock slew limit of 60 ps at TT by up to 5 ps. The farther half of such a net's
-# registers moves to a twin of the leaf buffer, fed from the same net and placed among them,
-# so that their latency stays that of one buffer stage.
-set leaf_nets [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[clock_slew $pin] > 55.0} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict set leaf_nets [$net getName] $net
-  }
-}
-set twins 0
-dict for {name net} $leaf_nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "clock net $name has no driver"
-  }
-  set driver_inst [$driver getInst]
-  if {![string match BUF* [[$driver_inst getMaster] getName]]} {
-    note "clock net $name is driven by [[$driver_inst getMaster] getName], left as it is"
-    continue
-  }
-  lassign [$driver getAvgXY] found dx dy
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
-  }
-  set sinks [lsort -real -index 0 $sinks]
-  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set twin [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_twin_${twins}_]
-  set twin_net [odb::dbNet_create $block eco_clock_twin_${twins}_]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_net
-  set sx 0.0
-  set sy 0.0
-  foreach sink $far {
-    lassign $sink distance iterm x y
-    $iterm disconnect
-    $iterm connect $twin_net
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  place_at $twin [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-  incr twins
-}
-note "clock leaf nets: [dict size $leaf_nets] over 55 ps at TT, $twins split with a twin buffer"
+split_tie_nets 1
+buffer_ports_beside 1
+split_clock_leaves 55.0 1
 
 # slew and timing repair
 report_electrical "after the edits, new nets without parasitics"
@@ -336,7 +173,8 @@ foreach name {
 } {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} {
-    error "no pin $name"
+    note "no pin $name in this database"
+    continue
   }
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {[lsearch -exact $touched $net] < 0} {

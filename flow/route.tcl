@@ -2,12 +2,14 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set reports $build/reports
 
-read_db $build/4_cts.odb
+read_db $build/5_0_edits.odb
 
 # corners
-define_corners slow fast
+# Setup is repaired at SS, hold at SS and FF; TT is loaded for the clock slew limit only.
+define_corners slow fast typical
 foreach file $::env(SLOW_LIBS) { read_liberty -corner slow $file }
 foreach file $::env(FAST_LIBS) { read_liberty -corner fast $file }
+foreach file $::env(TYPICAL_LIBS) { read_liberty -corner typical $file }
 set_dont_use $::env(DONT_USE)
 
 source $platform/setRC.tcl
@@ -16,18 +18,17 @@ set ::clock_tree_built 1
 read_sdc constraints/rdh_func.sdc
 
 proc report_slack {title file} {
-  set report [open $file a]
-  puts $report $title
+  note $title
   foreach {corner side} {slow max fast max slow min fast min} {
     set scene [sta::find_scene $corner]
     set worst [sta::worst_slack_scene $scene $side]
     set total [sta::total_negative_slack_scene_cmd $scene $side]
-    puts $report [format "  %-5s %s  worst %8.1f ps  total %10.1f ps" $corner \
+    note [format "  %-5s %s  worst %8.1f ps  total %10.1f ps" $corner \
       [expr {$side eq "max" ? "setup" : "hold "}] [expr {$worst * 1e12}] [expr {$total * 1e12}]]
   }
-  close $report
 }
-close [open $reports/route_summary.rpt w]
+set summary [open $reports/route_summary.rpt w]
+source flow/electrical.tcl
 
 # global route
 # Signals stay on M2 to M6, so M7 carries only the supply straps and the reserved tracks.
@@ -48,9 +49,7 @@ foreach line [split $log "\n"] {
     set overflow $total
   }
 }
-set report [open $reports/route_summary.rpt a]
-puts $report "global route overflow $overflow"
-close $report
+note "global route overflow $overflow"
 write_guides $build/route.guide
 if {$overflow > 0} {
   write_db $build/5_1_grt_failed.odb
@@ -60,7 +59,10 @@ if {$overflow > 0} {
 # timing repair on global route parasitics
 estimate_parasitics -global_routing
 report_slack "global route" $reports/route_summary.rpt
-repair_design
+report_electrical "global route" 50.0
+# The slew margin covers nets that the estimate reads below the limit and extraction above
+# it: a placement buffer with 67 loads and a register output on a long wire (runs/005).
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}]
 repair_timing -hold -hold_margin 10
@@ -70,19 +72,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_slack "global route after repair" $reports/route_summary.rpt
+report_electrical "global route after repair" 50.0
 
 # antennas
 repair_antennas
 check_placement -verbose
 write_db $build/5_1_grt.odb
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
+  # for judging a change at global route: the stage ends here without a routed database
+  close $summary
+  exit
+}
 
 # detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
-set report [open $reports/route_summary.rpt a]
-puts $report "detailed route violations [drt::detailed_route_num_drvs]"
-puts $report "antenna violations [ant::antenna_violation_count]"
-close $report
+note "detailed route violations [drt::detailed_route_num_drvs]"
+note "antenna violations [ant::antenna_violation_count]"
 if {![design_is_routed]} {
   error "some nets are not routed"
 }
@@ -96,6 +102,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef -corner slow $build/5_route.spef
 read_spef -corner fast $build/5_route.spef
+read_spef -corner typical $build/5_route.spef
 report_slack "detailed route, extracted" $reports/route_summary.rpt
+report_electrical "detailed route, extracted" 50.0
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/route_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/route_hold.rpt
+close $summary

@@ -1,0 +1,58 @@
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+set reports $build/reports
+
+# Electrical edits ahead of routing (flow/electrical.tcl)
+# The first sign-off run found a tie cell driving a constant across the die, ports that
+# reach more than one pin and three clock leaf nets over the clock slew limit at TT
+# (runs/005). They are mended on the clock-tree database, so that the route stage repairs
+# and routes the final netlist once. The clock leaf nets are judged on global route
+# parasitics; the edits are written to a database of their own, since the parasitics
+# estimator refuses repair after edits made outside the resizer (EST-0104), and the route
+# stage starts a fresh session from it.
+read_db $build/4_cts.odb
+
+# corners
+define_corners slow fast typical
+foreach file $::env(SLOW_LIBS) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIBS) { read_liberty -corner fast $file }
+foreach file $::env(TYPICAL_LIBS) { read_liberty -corner typical $file }
+set_dont_use $::env(DONT_USE)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/rdh_func.sdc
+
+set summary [open $reports/edits_summary.rpt w]
+source flow/electrical.tcl
+
+# global route, as in the route stage, for the clock leaf nets' parasitics
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3-M6 0.25
+pin_access
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# The global route estimate reads clock leaf pins higher than extraction after detailed
+# routing: the slowest leaf net's pins read 81 ps here and 65.3 ps extracted (runs/006).
+# Leaf nets with a pin over 50 ps here are split, which leaves about 20 ps to the limit.
+set clock_leaf_threshold 50.0
+report_electrical "global route, before the edits" $clock_leaf_threshold
+foreach limit {40 45 50 55 60} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[clock_slew $pin] > $limit} {
+      incr count
+    }
+  }
+  note "  clock pins over $limit ps at TT: $count"
+}
+
+split_tie_nets 1
+buffer_ports_beside 1
+split_clock_leaves $clock_leaf_threshold 1
+detailed_placement
+check_placement -verbose
+global_connect
+close $summary
+write_db $build/5_0_edits.odb
