@@ -36,7 +36,7 @@ all: place
 # content stamps: a stamp is rewritten only when the content of its inputs changes
 $(BUILD)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
-	@(echo "$(NODE_DEPTH) $(DONT_USE)"; sha256sum $(STAMP_INPUTS)) > $@.new
+	@(echo "$(NODE_DEPTH) $(DONT_USE)$(if $(STAMP_EXTRA), $(STAMP_EXTRA))"; sha256sum $(STAMP_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/stamps/synth_$(VARIANT).sha: STAMP_INPUTS = $(RTL_FILES) flow/config.mk constraints/rdh_func.sdc

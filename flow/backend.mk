@@ -23,6 +23,9 @@ $(BUILD)/stamps/edits.sha: STAMP_INPUTS = flow/edits.tcl flow/electrical.tcl con
 $(BUILD)/stamps/route.sha: STAMP_INPUTS = flow/route.tcl flow/electrical.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/finish.sha: STAMP_INPUTS = flow/finish.tcl constraints/rdh_func.sdc scripts/layout_image.py
 $(BUILD)/stamps/eco.sha: STAMP_INPUTS = flow/eco.tcl flow/electrical.tcl constraints/rdh_func.sdc
+# the reroute runs only with ECO_REROUTE=1 (about 2 h); asking for it renews the stage
+ECO_REROUTE ?= 0
+$(BUILD)/stamps/eco.sha: STAMP_EXTRA = ECO_REROUTE=$(ECO_REROUTE)
 $(BUILD)/stamps/views.sha: STAMP_INPUTS = flow/views.tcl constraints/rdh_func.sdc constraints/rdh_shift.sdc
 
 # macro clock buffers, clock tree and timing repair at both corners
@@ -46,7 +49,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_0_edits.odb $(BUILD)/stamps/route.sha
 # electrical ECO on the routed database, only where a limit is still missed: the same edits, repair, reroute
 eco: $(BUILD)/5_eco.odb
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/eco.sha
-	$(CORNERS_ENV) $(call RUN_OPENROAD,eco)
+	ECO_REROUTE=$(ECO_REROUTE) $(CORNERS_ENV) $(call RUN_OPENROAD,eco)
 	cat $(BUILD)/reports/eco_summary.rpt
 
 # fill, final database, netlist, parasitics, GDS and picture

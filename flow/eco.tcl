@@ -84,6 +84,16 @@ if {$slew_violations == 0 && $capacitance_violations == 0 && $clock_over == 0 &&
   write_db $build/5_eco.odb
   exit
 }
+# The reroute walks the whole die and costs as much as the first detailed route (about
+# 2 h and 41 GB, runs/005), so it runs only when asked for with ECO_REROUTE=1. Otherwise the
+# misses above are reported and the routed database passes on unchanged, for sign-off to
+# judge and list.
+if {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) ne "1"} {
+  note "limits missed; the reroute is not asked for (ECO_REROUTE=1): the routed database is written unchanged"
+  close $summary
+  write_db $build/5_eco.odb
+  exit
+}
 note "limits missed: the ECO edits and reroutes"
 
 set before [net_pins]
