@@ -96,16 +96,22 @@ the content of its inputs changes:
     make global_place   # scan flops, global placement, chain stitching
     make place          # repair and detailed placement, reports, picture
     make cts            # macro clock buffers, clock tree, setup and hold repair
+    make edits          # tie cells beside their readers, port buffers, clock leaf twins
     make route          # global route, repair, detailed route, extraction
-    make eco            # electrical ECO on the routed database, incremental route
+    make eco            # check of the routed database; ECO_REROUTE=1 edits and reroutes
     make finish         # fill, final database, netlist, parasitics, GDS
     make views          # LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order
     make signoff        # all of the above, signoff's full run and the own checks
     make depths         # synthesis at node buffer depths 1, 2 and 4
 
 A routed run takes about 3 hours on 8 threads; detailed routing alone takes
-1 h 41 min and up to 40 GB of memory, and the ECO's reroute about as long
-again (runs/005).
+1 h 41 min and up to 40 GB of memory. The electrical edits run ahead of
+routing (runs/006), so a build routes once. `make eco` passes the routed
+database on unchanged when it misses no limit, and otherwise reports the
+misses; its edits and reroute run only with `make eco ECO_REROUTE=1`, since
+the reroute walks the whole die and costs about as long as the first
+detailed route (runs/005). `ROUTE_STOP=grt make route` ends the route stage
+after global routing, for judging a change there.
 
 `build/` may be a link to a folder outside the checkout.
 
