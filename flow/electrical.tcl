@@ -93,7 +93,7 @@ proc split_tie_nets {apply} {
     dict for {name iterms} $loads {
       set load [$block findInst $name]
       set tie [odb::dbInst_create $block $tie_master eco_tie_${tie_cells}_]
-      set tie_net [odb::dbNet_create $block eco_tie_${tie_cells}_]
+      set tie_net [odb::dbNet_create $block eco_tie_${tie_cells}_net]
       [$tie getFirstOutput] connect $tie_net
       foreach iterm $iterms {
         $iterm disconnect
@@ -117,8 +117,10 @@ proc split_tie_nets {apply} {
 }
 
 # Port buffers
-# Every port that reaches more than one pin gets a buffer beside it, so that the port sees
-# one known load (inputs) or one known driver (outputs). The clock ports drive the root
+# Every port that reaches more than one pin, or one pin of a cell other than a buffer, gets
+# a buffer beside it, so that the port sees one known load (inputs) or one known driver
+# (outputs). The two reset inputs first went without: each reaches only its synchronizer's
+# first stage, and sign-off counts that as logic (runs/006). The clock ports drive the root
 # buffers of their trees already. Returns the number of such ports.
 proc buffer_ports_beside {apply} {
   set block [ord::get_db_block]
@@ -129,7 +131,12 @@ proc buffer_ports_beside {apply} {
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN TIEOFF}} {
       continue
     }
-    if {[$bterm getName] in {clk cfg_clk} || [llength [$net getITerms]] <= 1} {
+    if {[$bterm getName] in {clk cfg_clk}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0 || ([llength $iterms] == 1
+        && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]])} {
       continue
     }
     incr port_buffers
@@ -150,11 +157,14 @@ proc buffer_ports_beside {apply} {
       $input connect $net
       $output connect $port_net
     } else {
-      # the port moves to the buffer's output, the logic keeps its net
-      $bterm disconnect
-      $bterm connect $port_net
-      $input connect $net
-      $output connect $port_net
+      # the logic moves to a new net that drives the buffer, and the port keeps its net
+      # (and so its name in the netlist), driven by the buffer's output
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+      $input connect $port_net
+      $output connect $net
     }
     lassign [$bterm getFirstPinLocation] found x y
     if {!$found} {
@@ -165,7 +175,7 @@ proc buffer_ports_beside {apply} {
   if {$apply} {
     note "port buffers: $port_buffers added"
   } else {
-    note "ports that reach more than one pin: $port_buffers"
+    note "ports that reach more than one pin or a cell other than a buffer: $port_buffers"
   }
   return $port_buffers
 }
@@ -209,7 +219,7 @@ proc split_clock_leaves {threshold apply} {
       set sinks [lsort -real -index 0 $sinks]
       set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
       set twin [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_twin_${twins}_]
-      set twin_net [odb::dbNet_create $block eco_clock_twin_${twins}_]
+      set twin_net [odb::dbNet_create $block eco_clock_twin_${twins}_net]
       $twin_net setSigType CLOCK
       [$twin findITerm A] connect [[$driver_inst findITerm A] getNet]
       [$twin findITerm Y] connect $twin_net

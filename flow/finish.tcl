@@ -5,6 +5,48 @@ set reports $build/reports
 read_db $build/5_eco.odb
 set block [ord::get_db_block]
 
+# names
+# A Verilog netlist cannot hold a net and a cell of one name. The edits of commit 027ca21
+# named each new tie cell and clock twin like its net, and the netlist readers of the
+# sign-off run stopped on it (runs/006), so such a net takes a suffix. Names do not reach
+# the layout.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}net
+    if {[$block findNet $new] ne "NULL"} {
+      error "net $new exists already"
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed that shared a cell's name"
+
+# A port's net carries the port's name in the netlist. The port buffers of commit 027ca21
+# moved an output port onto a new net and left the port's name on the logic's net, so the
+# netlist had two nets of that name (two drivers, and a loop through the buffer). The
+# logic's net takes a suffix and the port's net the port's name.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    if {[$block findNet ${name}_logic] ne "NULL"} {
+      error "net ${name}_logic exists already"
+    }
+    $other rename ${name}_logic
+  }
+  $net rename $name
+  incr renamed
+}
+puts "finish: $renamed port nets renamed to their port's name"
+
 # filler cells
 # Decap cells carry M1 shapes that can break spacing to routed wires, so only plain fillers go in.
 set fillers {}
