@@ -139,5 +139,15 @@ FF. A dash means the stage did not reach that figure.
      - stopped: DRT-1231 on two untouched register pins in the third pass
      - 1 driver buffer, 215 tie cells, 43 port buffers, 3 clock twins; slew pins 261 to 6 (stale nets), clock pins over 60 ps 22 to 0
      - 005
+   * - clean-checkout make signoff
+     - 165a179
+     - edits before routing, one detailed route, signoff run, own checks
+     - +5.3 (flow's extraction)
+     - 0
+     - +20.5 SS / -0.9 FF (signoff -0.88 FF)
+     - 0
+     - 0 router violations; DRC, LVS, routing pass
+     - SIGNOFF FAIL: netlist name clashes stopped 7 checks (fixed at 59a7338, those checks pass on the renamed layout); clock pins over 60 ps 11 (62.7 ps); 2 reset ports unbuffered
+     - 006
 
 The bench figures are recorded in record 002 and in the README.

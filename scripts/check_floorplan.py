@@ -605,7 +605,10 @@ def read_chains(path):
 
 
 def trace_source(net, depth=0):
-    """Port or cell that drives a net, looking through buffers and inverters."""
+    """Port or cell that drives a net, looking through buffers and inverters.
+
+    The depth bound only stops a loop: the scan enable reaches some flops through 31
+    buffers (a chain of 30 from slew repair, and the port buffer), so it stands at 200."""
     if net is None:
         return ("none", None)
     for bterm in net.getBTerms():
@@ -616,7 +619,7 @@ def trace_source(net, depth=0):
         return ("none", None)
     inst = driver.getInst()
     inputs = signal_iterms(inst, "INPUT")
-    if depth < 30 and not inst.getMaster().isSequential() and len(inputs) == 1 \
+    if depth < 200 and not inst.getMaster().isSequential() and len(inputs) == 1 \
             and len(signal_iterms(inst, "OUTPUT")) == 1:
         return trace_source(inputs[0].getNet(), depth + 1)
     return ("inst", inst.getName())
