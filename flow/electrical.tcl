@@ -117,7 +117,8 @@ proc split_tie_nets {apply} {
 }
 
 # Port buffers
-# Every port that reaches more than one pin, or one pin of a cell other than a buffer, gets
+# Every port that reaches more than one pin, or one pin of a cell other than a buffer, a
+# delay cell or an inverter (a register's pin, in practice), gets
 # a buffer beside it, so that the port sees one known load (inputs) or one known driver
 # (outputs). The two reset inputs first went without: each reaches only its synchronizer's
 # first stage, and sign-off counts that as logic (runs/006). The clock ports drive the root
@@ -136,7 +137,7 @@ proc buffer_ports_beside {apply} {
     }
     set iterms [$net getITerms]
     if {[llength $iterms] == 0 || ([llength $iterms] == 1
-        && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]])} {
+        && [regexp {^(BUF|HB|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
       continue
     }
     incr port_buffers
