@@ -66,7 +66,103 @@ proc net_pins {} {
   return $pins
 }
 
+# Threshold-voltage swaps on failing setup paths
+# An LVT cell whose SLVT twin has the same footprint and pins is swapped in place: the
+# routed wires stay as they are, so no reroute is needed. Only combinational cells and
+# buffers on the data part of a failing path at SS are swapped (the clock tree and the
+# registers are left alone), and only where the cell's output keeps at least 10 ps of hold
+# slack, since the faster cell takes hold slack from every path through it. Each round
+# takes the failing endpoints afresh, until setup is met or no cell is left to swap.
+proc same_pins {from to} {
+  foreach mterm [$from getMTerms] {
+    set twin [$to findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set a {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend a [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set b {}
+    foreach mpin [$twin getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend b [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $a] ne [lsort $b]} {
+      return 0
+    }
+  }
+  return [expr {[$from getWidth] == [$to getWidth] && [$from getHeight] == [$to getHeight]}]
+}
+
+proc swap_vt_on_setup_paths {max_rounds} {
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0} {
+      break
+    }
+    # the paths' pins are named first: asking for a pin's slack runs a search that frees
+    # the path objects
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend paths $names
+    }
+    set candidates [dict create]
+    foreach names $paths {
+      # endpoint first; the data part ends at the launching register
+      foreach pin_name [lrange $names 1 end] {
+        set pin [get_pins $pin_name]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $name]} {
+          break
+        }
+        if {![string match *_ASAP7_75t_L $name] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        if {[get_property $pin slack_min] < 10.0} {
+          continue
+        }
+        set twin [odb::dbDatabase_findMaster $db [string range $name 0 end-1]SL]
+        if {$twin eq "NULL" || ![same_pins [$inst getMaster] $twin]} {
+          continue
+        }
+        dict set candidates [$inst getName] [list [get_cells -of_objects $pin] [$twin getName]]
+      }
+    }
+    if {[dict size $candidates] == 0} {
+      note "  round $round: no cell left to swap"
+      break
+    }
+    dict for {name swap} $candidates {
+      lassign $swap cell twin
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      incr swapped
+    }
+    note [format "  round %d: %d cells to SLVT, setup %.1f ps SS, hold %.1f ps SS, %.1f ps FF" \
+      $round [dict size $candidates] \
+      [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}] \
+      [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}] \
+      [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]]
+  }
+  return $swapped
+}
+
 report_slack "before"
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
+  note "setup missed at SS: threshold-voltage swaps on the failing paths"
+  note "cells swapped to SLVT in place: [swap_vt_on_setup_paths 5]"
+  report_slack "after the swaps, on the route stage's parasitics"
+}
 lassign [report_electrical "before" 55.0] slew_violations capacitance_violations clock_over
 set tie_nets [split_tie_nets 0]
 set port_nets [buffer_ports_beside 0]
@@ -79,7 +175,7 @@ set hold [tcl::mathfunc::min [sta::worst_slack_scene [sta::find_scene slow] min]
 # database passes unchanged, without a reroute.
 if {$slew_violations == 0 && $capacitance_violations == 0 && $clock_over == 0 && $tie_nets == 0
     && $port_nets == 0 && $setup >= 0.0 && $hold >= 0.0} {
-  note "no limit missed: the routed database is written unchanged, without a reroute"
+  note "no limit missed: the routed database is written without a reroute"
   close $summary
   write_db $build/5_eco.odb
   exit
@@ -89,7 +185,7 @@ if {$slew_violations == 0 && $capacitance_violations == 0 && $clock_over == 0 &&
 # misses above are reported and the routed database passes on unchanged, for sign-off to
 # judge and list.
 if {![info exists ::env(ECO_REROUTE)] || $::env(ECO_REROUTE) ne "1"} {
-  note "limits missed; the reroute is not asked for (ECO_REROUTE=1): the routed database is written unchanged"
+  note "limits missed; the reroute is not asked for (ECO_REROUTE=1): the routed database is written without a reroute"
   close $summary
   write_db $build/5_eco.odb
   exit
