@@ -149,5 +149,15 @@ FF. A dash means the stage did not reach that figure.
      - 0 router violations; DRC, LVS, routing pass
      - SIGNOFF FAIL: netlist name clashes stopped 7 checks (fixed at 59a7338, those checks pass on the renamed layout); clock pins over 60 ps 11 (62.7 ps); 2 reset ports unbuffered
      - 006
+   * - clean-checkout make signoff
+     - 972fb50
+     - every stage, signoff run, own checks (4 h 17 min)
+     - -9.8 (flow's extraction and signoff), 34 endpoints
+     - -169.1
+     - +20.5 SS / +2.1 FF
+     - 0
+     - 0 router violations; DRC, LVS, routing pass
+     - SIGNOFF FAIL, 25 passed: setup at SS missed; stale hold and clock slew rows; clock pins within 60 ps (59.2); electrical passes
+     - 007
 
 The bench figures are recorded in record 002 and in the README.

@@ -13,15 +13,16 @@ rdh,bench_spread_aligned_flits_per_cycle,3.65
 rdh,bench_spread_flits_per_cycle,4
 rdh,bench_spread_quarter_end_ns,2204.5
 rdh,bench_spread_quarter_start_ns,1603.5
-rdh,cell_area_um2,17805.8
+rdh,cell_area_um2,17794.8
 rdh,core_area_um2,35324.1
 rdh,die_area_um2,36966.6
 rdh,excepted_endpoints,228
 rdh,exceptions,14
-rdh,hold_slack_ns,-0.000881
+rdh,hold_slack_ns,0.002064
 rdh,max_delays_ns,11
 rdh,period_ns,1
-rdh,setup_slack_ns,0.005278
+rdh,power_mw,43.8323
+rdh,setup_slack_ns,-0.009768
 rdh,synth_cells,98434
 rdh,timed_endpoints,85094
-rdh,wire_length_um,687442
+rdh,wire_length_um,686770
