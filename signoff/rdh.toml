@@ -78,3 +78,16 @@ scheme = "qualified"
 from = ["u_regs.clear_mask"]
 to = ["u_core_status.clear_mask_reg"]
 reason = "the clear mask is held in the configuration domain while clear_req is high, and the core loads it through a clock gate enabled by the synchronized request"
+# hand-off views, committed under views/ and compared with each new build
+[[rebuilt]]
+built = "build/rdh/views/rdh.lef"
+committed = "views/rdh.lef"
+
+[[rebuilt]]
+built = "build/rdh/views/rdh_SS.lib"
+committed = "views/rdh_SS.lib"
+
+[[rebuilt]]
+built = "build/rdh/views/rdh_FF.lib"
+committed = "views/rdh_FF.lib"
+
