@@ -145,14 +145,19 @@ the insertion delay below.
    * - Insertion delay, clock pin to mean register arrival
      - SS
      - FF
-   * - ``clk``
-     - [routed figure, to be entered]
-     - [routed figure, to be entered]
-   * - ``cfg_clk``
-     - [routed figure, to be entered]
-     - [routed figure, to be entered]
+   * - ``clk`` (20,643 registers)
+     - 372.7 ps (354.3 to 410.1)
+     - 228.2 ps (215.6 to 254.2)
+   * - ``cfg_clk`` (63 registers)
+     - 124.2 ps (117.3 to 135.8)
+     - 73.9 ps (71.1 to 81.5)
 
-The figures are taken from the routed design.
+The figures are taken from the routed design with its extraction, one corner
+loaded at a time and without the ports' driving cells, as the Liberty models
+see them. ``make views`` writes them to ``build/rdh/views/rdh_SS_latency.txt``
+and ``rdh_FF_latency.txt``; the ones above come from the layout of the
+clean-checkout run of commit 972fb50 (runs/007), before its ECO, which
+swapped eight data-path cells and no clock cell.
 
 Resets
 ======
@@ -227,6 +232,14 @@ have changed.
      - ``views/rdh_pin_order.txt``
      - ``make views``
      - Signal pins edge by edge, as described under Pins.
+   * - insertion delay
+     - ``views/rdh_SS_latency.txt``, ``views/rdh_FF_latency.txt``
+     - ``make views``
+     - Clock port to register clock pins, as under Clocks.
+
+The LEF and the two Liberty models of the current layout are also committed
+under ``views/`` in the repository; sign-off's ``rebuilt`` check compares
+each build's files with them.
 
 Each Liberty model is written in a session that loads only its own corner,
 because with several corners loaded the fast model received the slow

@@ -98,17 +98,20 @@ the content of its inputs changes:
     make cts            # macro clock buffers, clock tree, setup and hold repair
     make edits          # tie cells beside their readers, port buffers, clock leaf twins
     make route          # global route, repair, detailed route, extraction
-    make eco            # check of the routed database; ECO_REROUTE=1 edits and reroutes
+    make eco            # setup ECO by Vt swaps in place; check; ECO_REROUTE=1 edits and reroutes
     make finish         # fill, final database, netlist, parasitics, GDS
     make views          # LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order
     make signoff        # all of the above, signoff's full run and the own checks
     make depths         # synthesis at node buffer depths 1, 2 and 4
 
-A routed run takes about 3 hours on 8 threads; detailed routing alone takes
-1 h 41 min and up to 40 GB of memory. The electrical edits run ahead of
-routing (runs/006), so a build routes once. `make eco` passes the routed
-database on unchanged when it misses no limit, and otherwise reports the
-misses; its edits and reroute run only with `make eco ECO_REROUTE=1`, since
+`make signoff` from a clean checkout takes about 4 h 20 min on 8 threads
+(runs/007): about 3 hours to GDS, of which detailed routing is 1 h 38 min
+at up to 40 GB of memory, and an hour for the sign-off run. The electrical
+edits run ahead of routing (runs/006), so a build routes once. `make eco`
+works on the routed database: where setup is missed at SS, it swaps LVT
+cells on the failing paths to their SLVT twins in place, which needs no
+reroute (runs/007); where a limit is still missed after that, it reports
+it, and its edits and reroute run only with `make eco ECO_REROUTE=1`, since
 the reroute walks the whole die and costs about as long as the first
 detailed route (runs/005). `ROUTE_STOP=grt make route` ends the route stage
 after global routing, for judging a change there.
@@ -134,30 +137,31 @@ These cover what `signoff` does not judge:
 
 ## Open work
 
-- A clean `make signoff` of commit 59a7338 or later (about 4 h 50 min on
-  8 threads: detailed route 2 h 05 min, the sign-off run 70 min). The run
-  of 165a179 found the netlist name clashes and the reset ports that
-  59a7338 fixes.
-- Clock-pin slew at TT: 11 pins up to 62.7 ps. The slowest leaf nets lose
-  their slew on long M3 wire, since the global router keeps the clock
-  layer range off nets that reach register pins; the twin buffers of the
-  edits stage did not lower the global route estimate. Next: a wide rule
-  or a layer range of their own for leaf nets.
-- Hold at FF: -0.9 ps on two bits of bank 2's write data into a macro; the
-  route stage's hold margin on global route parasitics was not enough
-  there. Its repair on the routed database needs the ECO's reroute
-  (`make eco ECO_REROUTE=1`, about 2 h).
-- The hand-off LEF and Liberty models build (`make views`) but are not
-  committed with a `[[rebuilt]]` entry until a build's layout stands.
+- Quarter-load power is 41.4% of full load on the routed design, against
+  40% (runs/007, as in runs/006). The clock tree is the fixed share that
+  sets it (2.6 mW at idle, 6.1 mW in the quarter window); the next attempts
+  are coarser gating of idle trees' clock branches and fewer leaf buffers
+  below the gates. This needs an RTL change after the freeze, with the
+  power report as its reason.
+- Setup margin at SS is thin. Detailed routing took 11.2 ps from the
+  global-route estimate in the build of 972fb50 and gave 3.9 ps in that of
+  165a179; the threshold-voltage ECO mends what is missed after routing, but
+  a larger setup margin at the route stage's repair would leave it less to
+  do. The worst paths run from a bank's registered read tag into its count
+  registers, whose gated clock branch arrives 78 ps before the read tag
+  register's.
+- Hold at FF is +2.1 ps (two bits of bank 2's write data into a macro);
+  the route stage repairs hold with a 10 ps margin on global-route
+  parasitics, and extraction takes up to about 11 ps off it there.
+- Clock leaf nets route as signals on M2 and M3, since the global router
+  keeps the clock layer range off nets that reach register pins (runs/006).
+  Every clock pin is within 60 ps at TT in this build (worst 59.2 ps), with
+  0.8 ps to spare; a wide rule or a layer range of their own for leaf nets
+  would give margin. The twin buffers of the edits stage did not lower the
+  global route estimate.
 - The scan enable reaches some flops through a chain of 30 buffers that
   slew repair strung; it works, but wastes area and delay.
-- Quarter-load power is 41.4% of full load on the routed design, against
-  40%. The clock tree is the fixed share that sets it (2.6 mW at idle,
-  6.1 mW in the quarter window); the next attempts are coarser gating of
-  idle trees' clock branches and fewer leaf buffers below the gates.
+- Sign-off's DRC ran on 80 of the die's 400 windows (its default draw).
 - Mutant survivor: a tree-node ready term (`!b_valid` in input a's ready)
   that no reachable state exercises, since the priority bit implies input b
   is valid; the bench cannot show it at the ports.
-- The worst paths are the combinational ready chain from a bank's credit
-  through the crossbar grant and the combine stage's advance into the tree
-  roots' buffer selects.
