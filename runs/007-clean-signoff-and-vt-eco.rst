@@ -122,3 +122,54 @@ On the clean run's routed database, in a scratch folder
       round 1: 8 cells to SLVT, setup 6.8 ps SS, hold 20.5 ps SS, 2.1 ps FF
     cells swapped to SLVT in place: 8
     no limit missed: the routed database is written without a reroute
+
+Sign-off after the ECO
+----------------------
+
+The clean run's folder was copied, commits 9b766fd (the ECO) and ceafa74
+(the pending list without the two stale rows) were pulled into the copy,
+and ``make signoff`` ran again there from 08:33. Its content stamps
+rebuilt only the ECO stage, finish, GDS and views; the stages up to the
+routed database are the clean run's. This is not a clean-checkout run of
+those commits.
+
+ECO and finish (``eco_summary.rpt``, ``final_summary.rpt``)::
+
+    round 1: 8 cells to SLVT, setup 6.8 ps SS, hold 20.5 ps SS, 2.1 ps FF
+    setup +6.8 ps SS, hold +20.5 ps SS, +2.1 ps FF
+    slew violations 0, capacitance violations 0; clock pins over 60 ps at
+      TT 0, worst 59.2 ps
+
+The sign-off run (08:43 to 10:00) ended with::
+
+    SIGNOFF PASS rdh: 27 passed; not applicable: lock, frozen, antenna,
+      rebuilt, levels, faults, record
+    setup/func/SS  +0.006752 ns, g_bank[3].u_bank/read_forward_any to
+                   g_bank[3].u_bank/update_sum[127]
+    hold/func/FF   +0.002064 ns, g_bank[0].u_bank/input_tag[4] to
+                   g_bank[0].u_bank/u_sram_high/u_macro/raddr_in[2]
+    hold/func/SS   +0.020482 ns
+    clocks slew/func/TT 59.175 ps (at most 60); 0 of 20698 pins over
+    ir drop/VDD 0.56457 %, drop/VSS 0.59571 % (at most 2)
+    power total 43.83 mW on the run test=workload, mode func, corner TT
+
+``lock`` found no locked limits to compare from that folder (as in the
+clean run), so that comparison was not made in either run; ``rebuilt`` had
+no committed view yet. The project's own checks beside it::
+
+    xprop: PASS; floorplan check: PASS; scan shift: PASS
+    idle 3.176, quarter 19.500, spread quarter 28.350, full 47.070 mW
+    idle/full 6.7% (ok), quarter/full 41.4% (limit 40%, over)
+    gated flip-flops 99.8% (20,650 of 20,698), SLVT cells 12.2%
+      (13,862 of 113,278)
+    power check: FAIL quarter/full 41.4% > 40%
+
+So ``make signoff`` fails on the project's power check, which stands in
+``signoff/pending`` as ``power_quarter_full``: sign-off's own checks pass
+on this layout, but the requirement on quarter-load power (R9) is missed,
+and the design is not signed off. ``runs/signoff.csv`` holds this run's
+``--record`` figures (setup +0.006752 ns; the clean run's differed only in
+setup, -0.009768 ns, and power, 43.8323 mW).
+
+The views of this build (LEF, Liberty at SS and FF) are committed under
+``views/`` with ``[[rebuilt]]`` entries.

@@ -159,5 +159,15 @@ FF. A dash means the stage did not reach that figure.
      - 0 router violations; DRC, LVS, routing pass
      - SIGNOFF FAIL, 25 passed: setup at SS missed; stale hold and clock slew rows; clock pins within 60 ps (59.2); electrical passes
      - 007
+   * - threshold-voltage ECO and sign-off
+     - ceafa74 (ECO of 9b766fd)
+     - clean run's routed database; ECO, finish, views, signoff run, own checks
+     - +6.8 (flow), +6.752 (signoff)
+     - 0
+     - +20.5 SS / +2.1 FF
+     - 0
+     - DRC, LVS, routing pass
+     - SIGNOFF PASS, 27 passed; own power check fails (quarter/full 41.4%); 8 cells to SLVT
+     - 007
 
 The bench figures are recorded in record 002 and in the README.

@@ -21,8 +21,8 @@ rdh,exceptions,14
 rdh,hold_slack_ns,0.002064
 rdh,max_delays_ns,11
 rdh,period_ns,1
-rdh,power_mw,43.8323
-rdh,setup_slack_ns,-0.009768
+rdh,power_mw,43.8327
+rdh,setup_slack_ns,0.006752
 rdh,synth_cells,98434
 rdh,timed_endpoints,85094
 rdh,wire_length_um,686770
