@@ -155,9 +155,9 @@ the insertion delay below.
 The figures are taken from the routed design with its extraction, one corner
 loaded at a time and without the ports' driving cells, as the Liberty models
 see them. ``make views`` writes them to ``build/rdh/views/rdh_SS_latency.txt``
-and ``rdh_FF_latency.txt``; the ones above come from the layout of the
-clean-checkout run of commit 972fb50 (runs/007), before its ECO, which
-swapped eight data-path cells and no clock cell.
+and ``rdh_FF_latency.txt``; the ones above come from the layout with the
+threshold-voltage ECO (runs/007), and are the same on that layout before the
+ECO, which swapped eight data-path cells and no clock cell.
 
 Resets
 ======

@@ -172,4 +172,9 @@ and the design is not signed off. ``runs/signoff.csv`` holds this run's
 setup, -0.009768 ns, and power, 43.8323 mW).
 
 The views of this build (LEF, Liberty at SS and FF) are committed under
-``views/`` with ``[[rebuilt]]`` entries.
+``views/`` with ``[[rebuilt]]`` entries. With commit 9c69a15 pulled into the
+same folder, ``make views`` ran again (its script now also writes the clock
+insertion delays) and ``signoff run --only rebuilt`` passed 3 of 3: the new
+build's LEF and Liberty equal the committed ones. The insertion delays it
+wrote (clk: 372.7 ps mean at SS, 228.2 ps at FF; cfg_clk: 124.2 and
+73.9 ps) are those of the integration notes.
