@@ -21,6 +21,19 @@ module rdh_tree
   input  logic out_ready
 );
 
+  // tree clock
+  // The tree's nodes run on a clock of their own, which stops while no flit is offered to
+  // the tree or held in it. Each node's own gates then see no edges at all.
+  logic tree_clk;
+  logic [2:0] node_request;
+
+  rdh_clock_gate u_gate_tree (
+    .clk(clk),
+    .enable(rst || (|in_valid) || (|node_request)),
+    .test_enable(test_enable),
+    .gated_clk(tree_clk)
+  );
+
   logic [1:0] pair_valid;
   logic [1:0] pair_ready;
   logic [2*TAG_W-1:0] pair_tag;
@@ -31,7 +44,7 @@ module rdh_tree
   // level 1, port flits have weight 1
   for (genvar k = 0; k < 2; k++) begin : g_pair
     rdh_tree_node #(.DEPTH(DEPTH)) u_node (
-      .clk(clk),
+      .clk(tree_clk),
       .rst(rst),
       .test_enable(test_enable),
       .a_valid(in_valid[2*k]),
@@ -51,13 +64,14 @@ module rdh_tree
       .out_total(pair_total[TOTAL_W*k +: TOTAL_W]),
       .out_weight(pair_weight[WEIGHT_W*k +: WEIGHT_W]),
       .out_data(pair_data[DATA_W*k +: DATA_W]),
-      .out_ready(pair_ready[k])
+      .out_ready(pair_ready[k]),
+      .clock_request(node_request[k])
     );
   end
 
   // level 2
   rdh_tree_node #(.DEPTH(DEPTH)) u_root (
-    .clk(clk),
+    .clk(tree_clk),
     .rst(rst),
     .test_enable(test_enable),
     .a_valid(pair_valid[0]),
@@ -77,7 +91,8 @@ module rdh_tree
     .out_total(out_total),
     .out_weight(out_weight),
     .out_data(out_data),
-    .out_ready(out_ready)
+    .out_ready(out_ready),
+    .clock_request(node_request[2])
   );
 
 endmodule

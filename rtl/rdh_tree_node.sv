@@ -26,7 +26,9 @@ module rdh_tree_node
   output logic [TOTAL_W-1:0] out_total,
   output logic [WEIGHT_W-1:0] out_weight,
   output logic [DATA_W-1:0] out_data,
-  input  logic out_ready
+  input  logic out_ready,
+
+  output logic clock_request
 );
 
   // candidate order, oldest first: held entries, input a, input b
@@ -306,6 +308,10 @@ module rdh_tree_node
       prio_b <= next_prio_b;
     end
   end
+
+  // A held flit, an output flit or a pending priority keeps the tree's clock running.
+  // Inputs are covered by the tree gate itself.
+  assign clock_request = (|buf_valid) || out_valid || prio_b;
 
   // Departure opportunities seen by held and refused flits, for the checks only.
   assign next_a_wait = (a_valid && !a_take) ? a_wait + 2'(out_load && a_wait != 2'd3) : 2'd0;
