@@ -235,7 +235,16 @@ have changed.
    * - insertion delay
      - ``views/rdh_SS_latency.txt``, ``views/rdh_FF_latency.txt``
      - ``make views``
-     - Clock port to register clock pins, as under Clocks.
+     - Clock port to register clock pins, as under Clocks, with the mean early
+       arrival.
+   * - integration SDC
+     - ``views/rdh_integration.sdc``
+     - ``make views``
+     - Clocks, port budgets and boundary exceptions as plain SDC (below).
+   * - reserved tracks
+     - ``views/rdh_reserved_m7.txt``
+     - ``make views``
+     - The reserved M7 tracks of the layout, read by the LEF check.
 
 The LEF and the two Liberty models of the current layout are also committed
 under ``views/`` in the repository; sign-off's ``rebuilt`` check compares
@@ -249,6 +258,23 @@ without the input driving cells (``views/rdh_SS.sdc`` and
 driver's delay into every arc. Both SDC files source the clock-arrival
 procedures of the sign-off installation (``/opt/signoff/sdc.tcl``) to set the
 port delays, so a timing run that reads them needs that file.
+
+The top has no such file, so ``views/rdh_integration.sdc`` gives the same
+constraints as plain SDC that stands alone. Each port budget that counts from
+the mean register clock arrival has that arrival added as a number, the late
+mean at SS for ``-max`` and the early mean at FF for ``-min``. It therefore
+serves setup at SS and hold at FF, which is how the block is signed off, and it
+is off by the difference of the two corners' arrivals for setup at FF or hold
+at SS. Derates, driving cells and loads are left to the top. The clocks, their
+uncertainties, the case analysis of ``scan_en`` and the reset and crossing
+exceptions are kept with their reasons.
+
+``make views`` ends with ``scripts/check_lef.py``, which reads the abstract and
+fails where an obstruction covers a reserved M7 track or its spacing, covers a
+supply pin on its layer, or lies on a layer that is not a routing layer. The
+abstract keeps obstructions on routing layers only. The abstract writer also
+lists the cells' implant layers, which are not obstructions to the top's
+routing and are removed.
 
 Scan
 ====

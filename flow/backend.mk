@@ -67,10 +67,17 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 		|| { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/6_final.def $(BUILD)/rdh_final.png $(PLATFORM_DIR)
 
-# hand-off views: abstract, netlist, parasitics, constraints and pin order, then one Liberty model a corner
-views: $(BUILD)/views/rdh.lef $(BUILD)/views/rdh_SS.lib $(BUILD)/views/rdh_FF.lib
+# hand-off views: abstract, netlist, parasitics, constraints and pin order, then one Liberty model a corner,
+# then the integration constraints from both corners' clock arrivals; the abstract is checked each time
+views: $(BUILD)/views/rdh.lef $(BUILD)/views/rdh_SS.lib $(BUILD)/views/rdh_FF.lib $(BUILD)/views/rdh_integration.sdc
+	python3 scripts/check_lef.py --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--reserved $(BUILD)/views/rdh_reserved_m7.txt $(BUILD)/views/rdh.lef
+
 $(BUILD)/views/rdh.lef: $(BUILD)/6_final.odb $(BUILD)/stamps/views.sha
 	$(call RUN_OPENROAD,views)
 
 $(BUILD)/views/rdh_%.lib: $(BUILD)/6_final.odb $(BUILD)/stamps/views.sha
 	VIEW_CORNER=$* VIEW_LIBS="$(call CORNER_LIBS,$*)" $(call RUN_OPENROAD,views,views_$*)
+
+$(BUILD)/views/rdh_integration.sdc: $(BUILD)/views/rdh_SS.lib $(BUILD)/views/rdh_FF.lib $(BUILD)/stamps/views.sha
+	VIEW_SDC=1 $(call RUN_OPENROAD,views,views_sdc)
