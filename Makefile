@@ -42,7 +42,7 @@ $(BUILD)/stamps/%.sha: FORCE
 $(BUILD)/stamps/synth_$(VARIANT).sha: STAMP_INPUTS = $(RTL_FILES) flow/config.mk constraints/rdh_func.sdc
 $(BUILD)/stamps/floorplan.sha: STAMP_INPUTS = flow/floorplan.tcl flow/load.tcl
 $(BUILD)/stamps/global_place.sha: STAMP_INPUTS = flow/global_place.tcl flow/load.tcl scripts/scan_stitch.tcl
-$(BUILD)/stamps/place.sha: STAMP_INPUTS = flow/place.tcl flow/load.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/place.sha: STAMP_INPUTS = flow/place.tcl flow/fanout.tcl flow/load.tcl constraints/rdh_func.sdc constraints/rdh_shift.sdc
 $(BUILD)/stamps/check.sha: STAMP_INPUTS = flow/check.tcl flow/load.tcl constraints/rdh_func.sdc constraints/rdh_shift.sdc
 
 # synthesis

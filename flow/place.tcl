@@ -6,9 +6,16 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 
+# control net trees
+source flow/fanout.tcl
+
 # electrical repair
+# The constraints hold scan_en at a constant, which hides its tree from the repair, so the
+# case analysis is lifted for it.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # setup repair at SS with the functional constraints
@@ -89,3 +96,38 @@ foreach {label option pattern} {
 }
 set macros [get_cells -filter "ref_name == fakeregfile_128x64" *]
 report_unit macro_read -through [get_pins -of_objects $macros -filter "direction == output"]
+
+# control net trees in both modes
+# scan_en is freed from its case analysis and timed as a port of clk with the 40% port budget
+# of the mode. A tree deeper than 6 or a slew over the 320 ps limit stops the stage.
+set report [open $reports/place_fanout.rpt w]
+set failures {}
+foreach mode {func shift} {
+  read_sdc constraints/rdh_$mode.sdc
+  set budget [expr {0.4 * [get_property [get_clocks clk] period]}]
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -max $budget [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  foreach name $built {
+    lassign [buffer_tree [$block findNet $name]] sinks buffers depth nets
+    set worst 0.0
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    set through [sta::find_net $name]
+    set setup [get_property [lindex [find_timing_paths -through $through -path_delay max] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -through $through -path_delay min] 0] slack]
+    puts $report [format "%-5s %s: %d sinks, %d buffers, depth %d, worst slew %.1f ps, setup %.1f ps, hold %.1f ps" \
+      $mode $name [llength $sinks] [llength $buffers] $depth $worst $setup $hold]
+    if {$depth > 6 || $worst > 320.0} {
+      dict set failures $name [format "depth %d, worst slew %.1f ps" $depth $worst]
+    }
+  }
+}
+close $report
+if {[dict size $failures]} {
+  error "control net trees out of limits: $failures"
+}
