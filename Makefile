@@ -98,12 +98,17 @@ include flow/backend.mk
 
 SIGNOFF_CONFIG := signoff/rdh.toml
 
-.PHONY: test model-test xprop gates function early fpcheck image
+.PHONY: test test-parts model-test xprop gates function early fpcheck image
 
 # the test command of CI: function, flow through global placement and its checks
-test: model-test xprop gates function ci early fpcheck
+# The function checks and the flow run side by side, since the flow's global placement is
+# the longest step and uses only part of the machine.
+test:
+	$(MAKE) --no-print-directory -j4 test-parts
 	@echo "test: model, xprop, gate enables, function, flow checks, early sign-off and floorplan check"
 	@echo "7 passed, 0 failed"
+
+test-parts: model-test xprop gates function ci early fpcheck
 
 model-test:
 	python3 -m pytest -q model
@@ -114,12 +119,12 @@ xprop:
 	! python3 scripts/check_xprop.py --out build/xprop_bad --break-reset u_result.res_valid > build/xprop_bad.log 2>&1
 	grep -q "xprop: FAIL" build/xprop_bad.log
 
-# proof that a group clock gate opens whenever a gate below it does, and the same on a copy
-# without one term of a port buffer's request, which must fail
+# proof that a tree's clock gate opens whenever a gate below it does, and the same on a copy
+# without one term of a node's request, which must fail
 gates:
 	python3 scripts/check_gate_enables.py
-	! python3 scripts/check_gate_enables.py --drop "rtl/rdh_port_buffer.sv:(port_enable != in_ready)" > build/gate_enables_bad.log 2>&1
-	grep -q "gate enables: FAIL proof_port_group" build/gate_enables_bad.log
+	! python3 scripts/check_gate_enables.py --drop "rtl/rdh_tree_node.sv:prio_b" > build/gate_enables_bad.log 2>&1
+	grep -q "gate enables: FAIL rdh_tree" build/gate_enables_bad.log
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -18,15 +18,6 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# scan enable tree
-# scan_en reaches every scan flop and clock gate, but the constraints hold it at a constant,
-# so the repair in placement leaves it unbuffered. The case analysis is lifted for one repair.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-
 # macro clock buffers
 # Each macro clock pin is 25 fF and has a clock gate of its own, so no macro sits on a net of
 # registers and the pins stay connected while the tree is built. A buffer beside each pin
@@ -65,7 +56,8 @@ read_sdc constraints/rdh_func.sdc
 
 # clock pin slew
 # A few registers on the trunks sit far from their buffer and exceed the kit's clock slew
-# limit of 60 ps at TT. Each gets a buffer halfway along its wire.
+# limit of 60 ps at TT. Each gets a buffer halfway along its wire where the estimate is over
+# 50 ps; the route stage splits the leaves that its own estimate still finds slow.
 proc clock_slew {pin} {
   set vertex [lindex [$pin vertices] 0]
   set typical [list [sta::find_scene typical]]
@@ -75,7 +67,7 @@ proc clock_slew {pin} {
 
 set slew_buffers 0
 foreach pin [all_registers -clock_pins] {
-  if {[clock_slew $pin] > 60.0} {
+  if {[clock_slew $pin] > 50.0} {
     set sink [[sta::sta_to_db_pin $pin] getAvgXY]
     set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getAvgXY]
     set location [list [expr {([lindex $sink 1] + [lindex $driver 1]) / 2.0 / $dbu}] \
@@ -88,11 +80,11 @@ foreach pin [all_registers -clock_pins] {
 estimate_parasitics -placement
 
 # gated branch balance
-# The tree builder balances the clock gates against each other only coarsely, and their
-# registers spread over about 80 ps at SS. Each branch whose registers are clocked early gets
-# a buffer at its clock input in every round, until it is within 10 ps (about half the delay
-# of the buffer) of the latest gated branch of its clock. A register outside every gated branch
-# is a branch of its own, and it sets no target since a single late one would delay them all.
+# The gates' own trees differ in depth, so their registers spread by several buffer delays.
+# Each branch whose registers are clocked early gets a buffer in every round, until it is
+# within 10 ps (about half the delay of the buffer) of the latest gated branch of its clock.
+# A register outside every gated branch is a branch of its own, and it sets no target since
+# a single late one would delay them all.
 proc clock_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -122,6 +114,49 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# group gates
+# A gate that clocks only other gates (a merge tree's) adds its own delay and its small tree
+# to every register below it. Its clock input is moved up the trunk to the buffer whose
+# lead comes closest to that added delay.
+proc gate_pins {gate} {
+  return [list [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+    [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+}
+
+set moved_gates 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  lassign [gate_pins $gate] input output
+  set loads [clock_sinks [[sta::sta_to_db_pin $output] getNet]]
+  if {![llength $loads] || [llength [get_cells -of_objects $loads -filter "ref_name !~ ICG*"]]} {
+    continue
+  }
+  set arrival [get_property $input arrival_max_rise]
+  set added [expr {[mean_arrival $loads] - $arrival}]
+  set iterm [sta::sta_to_db_pin $input]
+  set net [$iterm getNet]
+  set error $added
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set driver_input [sta::find_pin "[[$driver getInst] getName]/A"]
+    set lead [expr {$arrival - [get_property $driver_input arrival_max_rise]}]
+    if {abs($added - $lead) >= $error} {
+      break
+    }
+    set error [expr {abs($added - $lead)}]
+    set net [[sta::sta_to_db_pin $driver_input] getNet]
+  }
+  if {$net ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $net
+    incr moved_gates
+  }
+}
+estimate_parasitics -placement
+puts "tree gates moved up the trunk: $moved_gates"
+
 # The timer counts one clock pin of each macro as a register clock, so both are added.
 set registers [dict create]
 foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $macros -filter is_clock]] {
@@ -129,8 +164,7 @@ foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects $macros -f
 }
 set branches {}
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-  set input [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  lassign [gate_pins $gate] input output
   set sinks {}
   foreach pin [clock_sinks [[sta::sta_to_db_pin $output] getNet]] {
     if {[dict exists $registers $pin]} {
@@ -139,12 +173,12 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     }
   }
   if {[llength $sinks]} {
-    lappend branches [list $input $sinks]
+    lappend branches [list $input $sinks $gate]
   }
 }
 set gated [llength $branches]
 foreach pin [dict keys $registers] {
-  lappend branches [list $pin [list $pin]]
+  lappend branches [list $pin [list $pin] {}]
 }
 
 set targets [dict create]
@@ -156,28 +190,61 @@ foreach branch [lrange $branches 0 [expr {$gated - 1}]] {
     dict set targets $clock $mean
   }
 }
+
+set means [lsort -real [lmap branch [lrange $branches 0 [expr {$gated - 1}]] {mean_arrival [lindex $branch 1]}]]
+puts [format "gated branches at SS before the balance: %d, mean arrival min %.1f, median %.1f, 90%% %.1f, max %.1f ps" \
+  $gated [lindex $means 0] [lindex $means [expr {$gated / 2}]] [lindex $means [expr {$gated * 9 / 10}]] \
+  [lindex $means end]]
+
+# A balance buffer under a gate runs only while the gate is open, so it goes there, unless
+# the gate's enable lacks the setup slack to see its clock that much earlier. Then it goes
+# ahead of the gate.
+set slow [sta::find_scene slow]
 set balance_buffers 0
-for {set round 0} {$round < 8} {incr round} {
+set below_gates 0
+for {set round 0} {$round < 12} {incr round} {
   set early {}
   foreach branch $branches {
-    lassign $branch input sinks
+    lassign $branch input sinks gate
     set clock [get_name [get_property $input clocks]]
     if {[dict exists $targets $clock] && [mean_arrival $sinks] < [dict get $targets $clock] - 10.0} {
-      lappend early $input
+      lappend early $branch
     }
   }
   if {![llength $early]} {
     break
   }
-  foreach input $early {
+  # every slack is read before the first insertion, which would start a new timing update
+  set enable_slacks {}
+  foreach branch $early {
+    lassign $branch input sinks gate
+    set enable_slack 0.0
+    if {$gate ne ""} {
+      set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+      set enable_slack [get_property $enable slack_max]
+    }
+    lappend enable_slacks $enable_slack
+  }
+  foreach branch $early enable_slack $enable_slacks {
+    lassign $branch input sinks gate
     set location [[sta::sta_to_db_inst [get_cells -of_objects $input]] getLocation]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input \
-      -location [lmap value $location {expr {double($value) / $dbu}}] \
-      -buffer_name clock_balance_${balance_buffers}_ -net_name clock_balance_${balance_buffers}_
+    set location [lmap value $location {expr {double($value) / $dbu}}]
+    set name clock_balance_${balance_buffers}_
+    if {$enable_slack > 60.0} {
+      set output [lindex [gate_pins $gate] 1]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $output] \
+        -location $location -buffer_name $name -net_name $name
+      incr below_gates
+    } else {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input \
+        -location $location -buffer_name $name -net_name $name
+    }
     incr balance_buffers
   }
   estimate_parasitics -placement
+  puts "clock balance round $round: [llength $early] early branches"
 }
+puts "clock balance: $below_gates of $balance_buffers buffers under their gate"
 puts "clock balance: [llength $branches] branches, $balance_buffers buffers in $round rounds"
 detailed_placement
 estimate_parasitics -placement

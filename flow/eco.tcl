@@ -2,11 +2,12 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set reports $build/reports
 
-# Electrical ECO on the routed database, ahead of fill. It runs only where the routed
-# database still misses a limit: then constant nets are split so that each tie cell sits
-# beside its loads, a buffer goes at each port that reaches more than one pin, clock leaf
-# nets that are too slow at TT are split between their buffer and a twin, slew, setup and
-# hold are repaired, and the nets whose pins changed are routed again (flow/electrical.tcl).
+# ECO on the routed database, ahead of fill. Threshold-voltage swaps in place come first,
+# for hold at FF under its margin and for setup at SS. Where a limit is still missed, and a
+# reroute is asked for, constant nets are split so that each tie cell sits beside its loads,
+# a buffer goes at each port that reaches more than one pin, clock leaf nets that are too
+# slow at TT are split between their buffer and a twin, slew, setup and hold are repaired,
+# and the nets whose pins changed are routed again (flow/electrical.tcl).
 read_db $build/5_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -157,7 +158,73 @@ proc swap_vt_on_setup_paths {max_rounds} {
   return $swapped
 }
 
+# Threshold-voltage swaps on short hold paths
+# The top times the block flat, where hold inside a block reads 4 to 6 ps worse than alone,
+# so 6 ps are kept at FF. An SLVT cell on the data part of a path below that goes to its LVT
+# twin in place, where its output keeps 20 ps of setup slack at SS.
+proc swap_vt_on_hold_paths {max_rounds margin} {
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    if {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12 >= $margin} {
+      break
+    }
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend paths $names
+    }
+    set candidates [dict create]
+    foreach names $paths {
+      foreach pin_name [lrange $names 1 end] {
+        set pin [get_pins $pin_name]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $name]} {
+          break
+        }
+        if {![string match *_ASAP7_75t_SL $name] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        if {[get_property $pin slack_max] < 20.0} {
+          continue
+        }
+        set twin [odb::dbDatabase_findMaster $db [string range $name 0 end-2]L]
+        if {$twin eq "NULL" || ![same_pins [$inst getMaster] $twin]} {
+          continue
+        }
+        dict set candidates [$inst getName] [list [get_cells -of_objects $pin] [$twin getName]]
+      }
+    }
+    if {[dict size $candidates] == 0} {
+      note "  round $round: no cell left to swap"
+      break
+    }
+    dict for {name swap} $candidates {
+      lassign $swap cell twin
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      incr swapped
+    }
+    note [format "  round %d: %d cells to LVT, setup %.1f ps SS, hold %.1f ps SS, %.1f ps FF" \
+      $round [dict size $candidates] \
+      [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}] \
+      [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}] \
+      [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]]
+  }
+  return $swapped
+}
+
+set hold_margin 6.0
 report_slack "before"
+if {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12 < $hold_margin} {
+  note "hold at FF under $hold_margin ps: threshold-voltage swaps on the short paths"
+  note "cells swapped to LVT in place: [swap_vt_on_hold_paths 5 $hold_margin]"
+  report_slack "after the hold swaps, on the route stage's parasitics"
+}
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
   note "setup missed at SS: threshold-voltage swaps on the failing paths"
   note "cells swapped to SLVT in place: [swap_vt_on_setup_paths 5]"
@@ -168,7 +235,7 @@ set tie_nets [split_tie_nets 0]
 set port_nets [buffer_ports_beside 0]
 set setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold [tcl::mathfunc::min [sta::worst_slack_scene [sta::find_scene slow] min] \
-  [sta::worst_slack_scene [sta::find_scene fast] min]]
+  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] - $hold_margin * 1e-12}]]
 
 # The route stage makes these edits ahead of detailed routing, so that a clean build routes
 # once. The ECO runs only where the routed database still misses a limit; otherwise the
@@ -230,7 +297,7 @@ report_electrical "after slew repair"
 
 repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin [expr {$hold_margin + 3.0}]
 set_dont_use $::env(DONT_USE)
 
 # Unchanged cells are locked while the placer legalizes, so that only new and resized cells move.

@@ -35,8 +35,9 @@ estimate_parasitics -global_routing
 
 # The global route estimate reads clock leaf pins higher than extraction after detailed
 # routing: the slowest leaf net's pins read 81 ps here and 65.3 ps extracted (runs/006).
-# Leaf nets with a pin over 50 ps here are split, which leaves about 20 ps to the limit.
-set clock_leaf_threshold 50.0
+# Leaf nets with a pin over 45 ps here are split. At 50 ps, nets that read below it here
+# reached 59.2 ps extracted (runs/007), 0.8 ps under the limit.
+set clock_leaf_threshold 45.0
 report_electrical "global route, before the edits" $clock_leaf_threshold
 foreach limit {40 45 50 55 60} {
   set count 0

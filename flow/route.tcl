@@ -63,9 +63,11 @@ report_electrical "global route" 50.0
 # The slew margin covers nets that the estimate reads below the limit and extraction above
 # it: a placement buffer with 67 loads and a register output on a long wire (runs/005).
 repair_design -slew_margin 20
-repair_timing -setup -repair_tns 100 -max_passes 10
+# Detailed routing took 11 ps of setup and 8 ps of FF hold from the global route estimate
+# (runs/007), so both are repaired here with margins that cover that shift.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 16
 set_dont_use $::env(DONT_USE)
 global_route -start_incremental
 detailed_placement

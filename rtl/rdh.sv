@@ -70,24 +70,9 @@ module rdh
   logic [PORTS*TOTAL_W-1:0] port_total;
   logic [PORTS*DATA_W-1:0] port_data;
 
-  // port group clocks
-  // The four port buffers of each tree share a clock that stops while none of them
-  // accepts or holds a flit.
-  logic [PORTS-1:0] port_request;
-  logic [TREES-1:0] port_group_clk;
-
-  for (genvar t = 0; t < TREES; t++) begin : g_port_group
-    rdh_clock_gate u_gate_group (
-      .clk(clk),
-      .enable(rst || (|port_request[4*t +: 4])),
-      .test_enable(scan_en),
-      .gated_clk(port_group_clk[t])
-    );
-  end
-
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     rdh_port_buffer u_buffer (
-      .clk(port_group_clk[p/4]),
+      .clk(clk),
       .rst(rst),
       .test_enable(scan_en),
       .port_enable(port_enable[p]),
@@ -100,8 +85,7 @@ module rdh
       .out_tag(port_tag[p*TAG_W +: TAG_W]),
       .out_total(port_total[p*TOTAL_W +: TOTAL_W]),
       .out_data(port_data[p*DATA_W +: DATA_W]),
-      .out_ready(port_ready[p]),
-      .clock_request(port_request[p])
+      .out_ready(port_ready[p])
     );
   end
 

@@ -16,9 +16,7 @@ module rdh_port_buffer
   output logic [TAG_W-1:0] out_tag,
   output logic [TOTAL_W-1:0] out_total,
   output logic [DATA_W-1:0] out_data,
-  input  logic out_ready,
-
-  output logic clock_request
+  input  logic out_ready
 );
 
   logic skid_valid;
@@ -52,10 +50,6 @@ module rdh_port_buffer
 
   // control state
   assign ctrl_load = in_take || out_take || (next_in_ready != in_ready);
-
-  // Every load above needs an accepted flit, a held flit or a change of in_ready, so the
-  // group's clock runs only then. port_enable alone can change in_ready.
-  assign clock_request = in_take || out_valid || skid_valid || (port_enable != in_ready);
 
   logic clk_ctrl;
   rdh_clock_gate u_gate_ctrl (.clk(clk), .enable(ctrl_load | rst), .test_enable(test_enable), .gated_clk(clk_ctrl));

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proof that the port group and tree clock gates open whenever a gate below them does."""
+"""Proof that a merge tree's clock gate opens whenever a gate below it does."""
 
 import argparse
 import pathlib
@@ -27,41 +27,8 @@ module rdh_clock_gate (
 endmodule
 """
 
-# the port group of rdh.sv, with the same enable
-PORT_GROUP = """
-module proof_port_group
-  import rdh_pkg::*;
-(
-  input  logic rst,
-  input  logic [3:0] port_enable,
-  input  logic [3:0] in_valid,
-  input  logic [4*TAG_W-1:0] in_tag,
-  input  logic [4*TOTAL_W-1:0] in_total,
-  input  logic [4*DATA_W-1:0] in_data,
-  input  logic [3:0] out_ready
-);
-  logic [3:0] port_request;
-  logic group_clk;
-  rdh_clock_gate u_gate_group (.clk(1'b1), .enable(rst || (|port_request)), .test_enable(1'b0), .gated_clk(group_clk));
-  for (genvar p = 0; p < 4; p++) begin : g_port
-    logic in_ready;
-    logic out_valid;
-    logic [TAG_W-1:0] out_tag;
-    logic [TOTAL_W-1:0] out_total;
-    logic [DATA_W-1:0] out_data;
-    rdh_port_buffer u_buffer (
-      .clk(group_clk), .rst(rst), .test_enable(1'b0), .port_enable(port_enable[p]),
-      .in_valid(in_valid[p]), .in_ready(in_ready), .in_tag(in_tag[p*TAG_W +: TAG_W]),
-      .in_total(in_total[p*TOTAL_W +: TOTAL_W]), .in_data(in_data[p*DATA_W +: DATA_W]),
-      .out_valid(out_valid), .out_tag(out_tag), .out_total(out_total), .out_data(out_data),
-      .out_ready(out_ready[p]), .clock_request(port_request[p]));
-  end
-endmodule
-"""
-
-# one group gate and the leaf gates below it: three a port buffer, four a node at depth 2
-PROOFS = [("proof_port_group", "", ["rtl/rdh_pkg.sv", "rtl/rdh_port_buffer.sv"], 13),
-          ("rdh_tree", "-set clk 1 -set test_enable 0",
+# the tree gate and the four gates of each of its three nodes at depth 2
+PROOFS = [("rdh_tree", "-set clk 1 -set test_enable 0",
            ["rtl/rdh_pkg.sv", "rtl/rdh_tree_node.sv", "rtl/rdh_tree.sv"], 13)]
 
 
@@ -89,11 +56,8 @@ def main():
             lines[request[0]] = lines[request[0]].replace(term, "1'b0", 1)
             (rtl / name).write_text("".join(lines))
         (work / "gate.sv").write_text(GATE_MODEL)
-        (work / "port_group.sv").write_text(PORT_GROUP)
         for top, settings, files, count in PROOFS:
             sources = [str(rtl / name) for name in files] + [str(work / "gate.sv")]
-            if top == "proof_port_group":
-                sources.append(str(work / "port_group.sv"))
             # The modules' own clocked checks are left out, so that only the gate model's are
             # proved. Registers are free variables in a combinational proof, so every state is covered
             script = (f"read_slang {' '.join(sources)} --top {top}; hierarchy -top {top}; proc; "
