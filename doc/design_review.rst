@@ -5,7 +5,9 @@ Design review
 The architecture was checked before design work by working concrete cases
 through it. Each row gives a fault with its failing case, its severity, the fix
 adopted or the reason for none, and the test or run that covers it. Rows R13 to
-R17 were found in a second check of the revised architecture. Testbench runs
+R17 were found in a second check of the revised architecture, and rows R18 to
+R25 in a check of the port group and tree clock gates before their RTL was
+written. Testbench runs
 are named by their ``+test`` argument.
 
 .. list-table::
@@ -146,3 +148,71 @@ are named by their ``+test`` argument.
      - The write is acknowledged at once and the request withdrawn, since the
        reset clears the bits.
      - ``resets``
+   * - R18
+     - A group gate whose enable misses a term of a leaf gate below it stops
+       that leaf. Without a node's ``prio_b`` term, a node loaded by scan
+       with the priority bit set and no flit never clears it.
+     - high
+     - Each node requests its tree's clock for every condition under which
+       one of its own gates opens, including states that only scan can load,
+       and the tree gate also opens for a valid flit at any tree input.
+     - ``make gates`` (proof over every register state, and a copy without
+       the ``prio_b`` term, which fails). Dropping ``buf_valid`` or the
+       node's ``out_valid`` also fails it. For the port group gates of the
+       first proposal, dropping ``port_enable != in_ready`` or ``skid_valid``
+       failed it.
+   * - R19
+     - A check of the implication placed inside a node runs on the gated
+       clock, is sampled only while the tree is open and cannot fail.
+     - medium
+     - The implication is proved, not simulated. The nodes' existing checks
+       hold in every cycle with the tree closed, since nothing moves then.
+     - ``make gates``; bench assertions
+   * - R20
+     - The first flit on a port group that has been idle for many cycles
+       waits for the group clock, unless ``pe_valid`` opens the group gate in
+       the cycle of the transfer.
+     - medium
+     - Port group gates were dropped (R21). The tree gate opens from the port
+       buffers' registered ``out_valid``, one cycle after acceptance, which is
+       when the level-1 node first needs its clock, so no flit waits.
+     - ``latency``, ``directed``
+   * - R21
+     - A port group gate's clock pin sits one gate and a small tree ahead of
+       the leaf gates', so the ``pe_valid`` path to its enable has less time
+       than the path to a port register. At the clock-tree stage of the first
+       proposal it missed setup at SS by 24 to 78 ps.
+     - high
+     - The port group gates were taken out. Only the tree gates, whose
+       enables read registers and the core reset, remain.
+     - clock-tree stage report (runs/008); slack run of the sign-off
+   * - R22
+     - Registers behind two gate levels are clocked one gate and one small
+       tree later than the others. Balancing every other branch up to them
+       adds buffers and insertion delay.
+     - high
+     - The clock-tree stage moves each tree gate's clock input up the trunk
+       by the delay it adds, and puts balance delay under a gate where its
+       enable has the slack for it.
+     - clock-tree stage report (moved gates, balance buffers under gates);
+       power windows (runs/008)
+   * - R23
+     - The saving of the group gates alone (the trunk to the idle trees' leaf
+       gates, about 0.5 mW by estimate from the routed power of runs/007)
+       does not bring quarter load under 40%.
+     - medium
+     - Balance delay moves under the gates, where it runs only while a gate
+       is open. Above the gates it cost 0.82 mW in every window in
+       runs/007.
+     - power windows on the routed database (runs/008)
+   * - R24
+     - A stalled root keeps its tree clock running with nothing to load.
+     - low
+     - None. It costs power only while the result port or a bank stalls.
+     - ``random`` with the result port stalled
+   * - R25
+     - A stuck-at-1 fault on a tree enable term cannot be seen at the
+       outputs, since the leaf gates decide.
+     - low
+     - None. The terms are redundant for test by construction.
+     - none (no ATPG is run)

@@ -576,7 +576,19 @@ skid buffers, the node buffers and operand registers, the combine lanes, the
 bank pipeline, the count flip-flops, the result queues and the result register.
 The counts are gated in groups of four entries, which gives 32 gates per bank
 instead of 128. The macro read clock is gated by the read enable and the write
-clock by the write enable, so an idle bank draws no macro clock power. The
+clock by the write enable, so an idle bank draws no macro clock power.
+
+Each merge tree has a second gate one level above its nodes' gates, so that
+an idle tree sees no clock edges beyond it. The tree gate opens for a valid
+flit at any of the tree's four inputs (the port buffers' registered
+``out_valid``), and while one of its nodes holds a flit, has an output flit or
+owes its b input a turn. The core reset opens it too. Every condition under
+which a node's gate opens is part of the tree's request, so the function is the
+same as with the node gates alone, and ``make gates`` proves this over every
+register state. The request reads only registers and the reset, because the
+tree gate's clock pin sits earlier in the clock tree than the node gates'. The
+port buffers have no such gate: theirs would have to see ``pe_valid`` in the
+cycle of the transfer, and that path missed setup at its early clock pin. The
 operand registers hold the adder inputs steady whenever nothing leaves a node,
 so the 80 lane adders of 32 bits (48 in the trees, 16 in the combine stage and
 16 in the banks) do not toggle on idle cycles.
@@ -835,7 +847,12 @@ Clock tree
 ==========
 
 ``clk`` enters on the north edge and is built as a balanced tree with the clock
-gates as intermediate levels. Each macro clock pin is 25 fF, as much as about
+gates as intermediate levels. A tree gate adds its own delay and a small tree to
+every register below it, so its clock input is taken from the trunk buffer
+whose lead comes closest to that delay. The gates' own trees differ
+in depth, and the early branches get balance buffers. A balance buffer goes
+under its gate, where it runs only while the gate is open, unless the gate's
+enable lacks the setup slack for an earlier clock (60 ps at SS). Each macro clock pin is 25 fF, as much as about
 50 flip-flops, so each macro's gated read and write clocks get a dedicated
 buffer beside the macro before the tree is built. The tree builder then
 balances those buffers with the register leaves instead of hanging the macros
