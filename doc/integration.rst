@@ -6,15 +6,16 @@ The reduction hub ``rdh`` is delivered as one flat hard macro of the ASAP7 kit
 with a core clock of 1.0 GHz. It uses M1 to M7 and leaves M8 and M9 to the
 top, which routes over the block on reserved M7 tracks and brings the supply
 down from M8. The function and the ports are described in *Amethyst-RDH
-Specification* and *Amethyst-RDH Interface*. The outline and pin figures
-below are from the floorplan of commit 473b8be (``make floorplan``).
+Specification* and *Amethyst-RDH Interface*. The outline, pin, track and
+strap figures below are from the routed build of commit 972fb50 with its
+threshold-voltage ECO (runs/007), whose floorplan the current commit keeps.
 
 Outline
 =======
 
-The block is a square of 188.190 x 188.190 µm with its origin at the lower
-left corner. The core lies 2.160 µm inside each edge, from (2.160, 2.160) to
-(186.030, 186.030) µm.
+The block is a rectangle of 192.294 x 192.240 µm with its origin at the
+lower left corner. The core lies 2.160 µm inside each edge, from
+(2.160, 2.160) to (190.134, 190.080) µm.
 
 The block is placed in orientation R0, with its origin at an x that is a
 multiple of 0.192 µm and a y that is a multiple of 0.048 µm. The reserved M7
@@ -46,18 +47,18 @@ bit to its highest in the direction given.
        ``pe_data`` (128\ *p* to 128\ *p*\ +127). The 144 pins of a port are
        0.096 µm apart and centred on its eighth of the core edge.
      - 1,152
-     - port 0 at y = 181.404 to 167.676, port 7 at 20.508 to 6.780
+     - port 0 at y = 185.196 to 171.468, port 7 at 20.748 to 7.020
    * - south
      - M5
      - PE ports 8 to 15 from west to east, each in the same order from west.
      - 1,152
-     - port 8 at x = 6.780 to 20.508, port 15 at 167.676 to 181.404
+     - port 8 at x = 7.068 to 20.796, port 15 at 171.516 to 185.244
    * - east
      - M4
      - ``res_valid``, ``res_ready``, ``res_tag`` and ``res_data`` from north
-       to south, 0.624 µm apart.
+       to south, 0.672 µm apart.
      - 139
-     - y = 137.148 to 51.036
+     - y = 142.476 to 49.740
    * - north
      - M5
      - From west: ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``,
@@ -66,8 +67,8 @@ bit to its highest in the direction given.
        ``scan_en``, ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on
        to ``scan_out[15]``, 0.192 µm apart.
      - 110
-     - register port x = 77.676 to 91.884, ``rst_n`` 93.900, ``clk``
-       94.284, scan 96.300 to 102.444
+     - register port x = 79.740 to 93.948, ``rst_n`` 95.964, ``clk``
+       96.348, scan 98.316 to 104.460
 
 ``make views`` writes the pin order of the final layout to
 ``build/rdh/views/rdh_pin_order.txt``. After a header line it has one line per
@@ -80,9 +81,9 @@ Reserved M7 tracks
 ==================
 
 The top owns every third M7 track over the whole block, at
-x = 0.016 + 0.192 j µm from the block origin (j = 0, 1, 2 and so on, 981
-tracks across the outline). These are the kit's M7 tracks k = 0, 3, 6 and so
-on at the 0.064 µm pitch. In the layout an obstruction of the track's wire
+x = 0.016 + 0.192 j µm from the block origin (j = 0 to 1,001, which gives
+1,002 tracks across the outline). These are the kit's M7 tracks
+k = 0, 3, 6 and so on at the 0.064 µm pitch. In the layout an obstruction of the track's wire
 width covers each reserved track over the full height of the die, so the
 block's router and fill keep their spacing from it and no block metal lies on
 it.
@@ -106,9 +107,9 @@ pitches). The centre lines are at
 * x = 3.376 + 2.688 n µm for ``VSS``, and
 * x = 4.720 + 2.688 n µm for ``VDD``,
 
-68 straps of each net across the core. Below them the block's grid has M5 and
-M6 straps and M1 and M2 rails, and M5 straps over each macro reach its M4
-supply bars.
+70 ``VSS`` and 69 ``VDD`` straps across the core. Below them the block's grid
+has M5 and M6 straps and M1 and M2 rails, and M5 straps over each macro reach
+its M4 supply bars.
 
 The top joins the pins from M8 straps, which run east to west and therefore
 cross every M7 pin. The M8 pitch sets the interval between feed points along
@@ -201,8 +202,7 @@ have changed.
    * - GDS
      - ``6_final.gds``
      - ``make finish``
-     - Layout with fill. The kit has no layout of ``fakeregfile_128x64``, so
-       the eight macros are empty cells in the stream.
+     - Layout with fill, with the macros as empty cells (below).
    * - LEF
      - ``views/rdh.lef``
      - ``make views``
@@ -246,6 +246,11 @@ have changed.
      - ``make views``
      - The reserved M7 tracks of the layout, read by the LEF check.
 
+The kit has no layout of the register-file macro ``fakeregfile_128x64``, so
+its eight instances are empty cells in the block's stream. The top must merge
+a layout for that cell name in their place. No such layout exists in this
+kit, so DRC and LVS inside the macros were not checked.
+
 The LEF and the two Liberty models of the current layout are also committed
 under ``views/`` in the repository; sign-off's ``rebuilt`` check compares
 each build's files with them.
@@ -284,8 +289,8 @@ Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain
 *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan
 input of every flip-flop and opens every clock gate through its test enable,
 and it must be held low in functional operation. Shift runs at 10 ns on both
-clocks (mode ``shift``). In the run of commit 473b8be (``make place``) the
-``clk`` chains hold 1,375 or 1,376 flip-flops and chain 15 holds 63.
+clocks (mode ``shift``). In the routed build (runs/007) the ``clk`` chains
+hold 1,375 or 1,376 flip-flops and chain 15 holds 63.
 
 The chains are stitched by location after global placement. Each ``clk`` chain
 runs down one vertical strip of the core and up the next, so both of its ends
@@ -303,8 +308,13 @@ flip-flops delivers the complement of the shifted sequence at ``scan_out``. A
 pattern generator must model these inversions, and must take the chain
 lengths from the final netlist, since they change with each placement.
 
-Estimates
-=========
+Estimates and unchecked parts
+=============================
+
+The sign-off DRC checks 80 of the die's 400 windows, the sample that it draws
+by default, so the rest of the die was not checked by it. The layout inside
+the macros was not checked, since the stream holds them as empty cells (see
+Hand-off views).
 
 The macros have only a typical timing view, which the flow uses at SS and FF
 with a derate of 10%. Every timing figure of a path through a macro, and the

@@ -43,8 +43,12 @@ foreach macro $macros {
 detailed_placement
 
 # clock tree
+# The tree builder would balance each gate's own tree with delay buffers above the gate,
+# where they run in every cycle, and it counts a tree gate's whole depth, which delays every
+# other branch by that much. It builds the tree to the gates' clock pins instead, and the
+# balance step below puts the delay under each gate.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay
 repair_clock_nets
 detailed_placement
 
@@ -197,18 +201,25 @@ puts [format "gated branches at SS before the balance: %d, mean arrival min %.1f
   [lindex $means end]]
 
 # A balance buffer under a gate runs only while the gate is open, so it goes there, unless
-# the gate's enable lacks the setup slack to see its clock that much earlier. Then it goes
-# ahead of the gate.
+# the gate's enable has less than 30 ps of setup slack, since the registers that drive the
+# enable are delayed as well. Then it goes ahead of the gate. A branch gets one buffer for
+# each 25 ps that it is early (about a BUFx2 and its wire), so that few rounds are needed.
 set slow [sta::find_scene slow]
 set balance_buffers 0
 set below_gates 0
 for {set round 0} {$round < 12} {incr round} {
   set early {}
+  set counts {}
   foreach branch $branches {
     lassign $branch input sinks gate
     set clock [get_name [get_property $input clocks]]
-    if {[dict exists $targets $clock] && [mean_arrival $sinks] < [dict get $targets $clock] - 10.0} {
+    if {![dict exists $targets $clock]} {
+      continue
+    }
+    set gap [expr {[dict get $targets $clock] - [mean_arrival $sinks]}]
+    if {$gap > 10.0} {
       lappend early $branch
+      lappend counts [expr {max(1, int(round($gap / 25.0)))}]
     }
   }
   if {![llength $early]} {
@@ -225,24 +236,26 @@ for {set round 0} {$round < 12} {incr round} {
     }
     lappend enable_slacks $enable_slack
   }
-  foreach branch $early enable_slack $enable_slacks {
+  foreach branch $early enable_slack $enable_slacks count $counts {
     lassign $branch input sinks gate
     set location [[sta::sta_to_db_inst [get_cells -of_objects $input]] getLocation]
     set location [lmap value $location {expr {double($value) / $dbu}}]
-    set name clock_balance_${balance_buffers}_
-    if {$enable_slack > 60.0} {
-      set output [lindex [gate_pins $gate] 1]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $output] \
-        -location $location -buffer_name $name -net_name $name
-      incr below_gates
-    } else {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input \
-        -location $location -buffer_name $name -net_name $name
+    for {set i 0} {$i < $count} {incr i} {
+      set name clock_balance_${balance_buffers}_
+      if {$enable_slack > 30.0} {
+        set output [lindex [gate_pins $gate] 1]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $output] \
+          -location $location -buffer_name $name -net_name $name
+        incr below_gates
+      } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input \
+          -location $location -buffer_name $name -net_name $name
+      }
+      incr balance_buffers
     }
-    incr balance_buffers
   }
   estimate_parasitics -placement
-  puts "clock balance round $round: [llength $early] early branches"
+  puts "clock balance round $round: [llength $early] early branches, [tcl::mathop::+ {*}$counts] buffers"
 }
 puts "clock balance: $below_gates of $balance_buffers buffers under their gate"
 puts "clock balance: [llength $branches] branches, $balance_buffers buffers in $round rounds"
