@@ -682,10 +682,10 @@ is corrected rather than the function cut.
 
 The synthesized cell area is estimated at about 8,800 µm² (20,900 flip-flops of
 0.29 µm², 260 clock gates of 0.26 µm² and 34,000 cells averaging 0.08 µm²).
-The eight macros are 8.36 x 33.6 µm, 2,247 µm² together. The outline is
-square, and its aspect ratio must stay within 1.2:1. Its size is set by a
-starting utilization of 46%, counting the synthesized cell area and the macro
-area over the core area::
+The eight macros are 8.36 x 33.6 µm, 2,247 µm² together. The core is
+planned square, and the aspect ratio of the outline must stay within 1.2:1.
+Its size is set by a starting utilization of 46%, counting the synthesized
+cell area and the macro area over the core area::
 
    core side = sqrt((synthesized cell area + 2,247 um2) / 0.46)
 
@@ -693,9 +693,9 @@ With the estimate this gives sqrt((8,800 + 2,247) / 0.46) = 155 µm, the
 planning figure. Scan replacement adds about 0.07 µm² to each flip-flop and the
 placed buffers about 500 µm², which brings the placed utilization to about 54%.
 
-The outline is fixed at RTL freeze from the first synthesis and does not move
-afterwards. The table compares the planning estimates with the figures measured
-at commit 473b8be.
+The outline is set from the synthesis of the frozen RTL (commit e51ddf5) and
+does not move afterwards. The table compares the planning estimates with the
+figures of the design as built, each with the run it comes from.
 
 .. list-table::
    :header-rows: 1
@@ -703,63 +703,65 @@ at commit 473b8be.
 
    * - Figure
      - Planning estimate
-     - Measured
+     - Built
      - Run
    * - D
      - 2
      - 2
-     - ``make depths``
+     - ``make depths``, commit 473b8be
    * - synthesized cells
      - 55,000
      - 89,921
-     - ``make depths``
+     - ``make depths``, commit 473b8be
    * - flip-flops
      - 20,900
-     - 20,694
-     - ``make depths``
+     - 20,698
+     - ``make place``, commit e51ddf5
    * - clock gates
      - 260
-     - 308
-     - ``make depths``
+     - 316 (312 leaf gates and 4 tree gates)
+     - ``make place``, commit e51ddf5, for the leaf gates
    * - synthesized cell area
      - 8,800 µm²
-     - 13,305 µm²
-     - ``make floorplan``
-   * - core side
-     - 155 µm
-     - 183.870 µm
-     - ``make floorplan``
+     - 14,010 µm²
+     - ``make floorplan``, commit e51ddf5
+   * - core
+     - 155 x 155 µm
+     - 187.974 x 187.920 µm
+     - ``make floorplan``, commit e51ddf5
    * - utilization at the floorplan
      - 46%
      - 46.0%
-     - ``make floorplan``
+     - ``make floorplan``, commit e51ddf5
    * - placed cells
      - 63,000
-     - 86,545
-     - ``make place``
+     - 93,432
+     - ``make place``, commit e51ddf5
    * - placed utilization
      - 54%
      - 49.6%
-     - ``make place``
+     - ``make place``, commit 473b8be, on its smaller outline
    * - SLVT share of placed cells
      - at most 25%
-     - 13.5%
-     - ``make place``
+     - 14.8%
+     - ``make place``, commit e51ddf5
 
-D = 2 is the smallest depth at which a node merges (see Node rule). Synthesis
-gives 79,876 cells at D = 1, 89,921 at D = 2 and 115,188 at D = 4, so no depth
-comes near 50,000 placed cells, and the planned size was corrected rather than
-the function cut. The estimate left out
-an inverter beside most flip-flops (about 11,000 cells), because the kit's
-flip-flop has only an inverted output, and the adders are mapped without the
-kit's adder cells for speed.
+D = 2 is the smallest depth at which a node merges (see Node rule). The first
+synthesis gives 79,876 cells at D = 1, 89,921 at D = 2 and 115,188 at D = 4,
+so no depth comes near 50,000 placed cells, and the planned size was corrected
+rather than the function cut. The estimate left out an inverter beside most
+flip-flops (about 11,000 cells), because the kit's flip-flop has only an
+inverted output, and the adders are mapped without the kit's adder cells for
+speed.
 
 The synthesized cell area is the sum of the standard-cell outlines that the
-floorplan counts. The synthesis report gives 15,505 µm², which includes the
-macros' Liberty area of 2,201 µm². The core side is therefore
-sqrt((13,305 + 2,247) / 0.46) = 183.87 µm, rounded to whole sites and rows.
-The die adds a margin of eight rows (2.160 µm) on each side and is
-188.190 x 188.190 µm.
+floorplan counts, 14,010 µm² for the frozen RTL. The area in the synthesis
+report is not used, because it includes the macros' Liberty area of
+2,201 µm². The core side is therefore
+sqrt((14,010 + 2,247) / 0.46) = 187.99 µm. Rounded to whole sites (0.054 µm)
+it gives a core width of 187.974 µm, and rounded to whole rows (0.270 µm) a
+core height of 187.920 µm. The die adds a margin of eight rows (2.160 µm) on
+each side and is 192.294 x 192.240 µm, with an aspect ratio of 1.0003:1.
 
 Floorplan
 =========
@@ -789,12 +791,12 @@ Pins
      - 110
 
 The pins of each PE port sit together, so a port's 144 wires enter the block
-as one group beside the tree that serves it. On the 183.87 µm core edge of
-commit 473b8be (``make floorplan``) the 1,152 pins of an input edge average one
-pin per 0.160 µm. Within a port they sit on every second track of M4 or M5
-(0.096 µm), so each port takes 13.7 µm of its 23.0 µm share of the edge. This
-edge density is the main source of congestion. Pins are on signal layers only,
-not on M7.
+as one group beside the tree that serves it. The 1,152 pins of an input edge
+share a core edge of 187.920 µm (west) or 187.974 µm (south), which averages
+one pin per 0.163 µm. Within a port they sit on every second track of M4 or M5
+(0.096 µm), so each port takes 13.7 µm of its 23.5 µm share of the edge and is
+centred on it. This edge density is the main source of congestion. Pins are on
+signal layers only, not on M7.
 
 Placement
 ---------
@@ -806,8 +808,12 @@ the core, bank 0 at the north. In each bank the two macros face each other,
 one mirrored about the vertical axis, so that their pin edges (the macro pins
 are on one long edge, on M4) point at each other. The bank logic sits between
 the two pin edges, which keeps the forwarding loop and both read paths short.
-In the floorplan of commit 473b8be (``make floorplan``) the channel between the
-two macros of a bank is 18.4 µm wide and the gap between banks is 11.76 µm.
+The channel between the two macros of a bank is set to a tenth of the core
+width rounded to whole sites, 18.792 µm, and with the west macro on the site
+grid the two macros stand 18.802 µm apart. The banks repeat every 45.36 µm,
+which is a quarter of the core height rounded down to a multiple of 2.16 µm,
+so that the macro pins stay on M4 tracks. The gap between banks is therefore
+45.36 - 33.6 = 11.76 µm.
 The result arbiter and the result register lie between the banks and the east
 edge, and the register block lies near the north edge.
 
@@ -825,18 +831,21 @@ misses no coupling. Nothing of the block lies on M8 or M9.
 The top reserves every third M7 track over the whole block for its routes.
 M7 is vertical with a pitch of 0.064 µm, and its tracks lie at
 x = 0.016 + 0.064 k µm from the block origin. The reserved tracks are
-k = 0, 3, 6 and so on, at x = 0.016 + 0.192 j µm. They are blocked for the
-block's own router and for fill, and the LEF abstract leaves them free, so that
-the top can route over the block.
+k = 0, 3, 6 and so on, at x = 0.016 + 0.192 j µm. Across the die width of
+192.294 µm, j runs from 0 to 1,001, which gives 1,002 reserved tracks. They
+are blocked for the block's own router and for fill, and the LEF abstract
+leaves them free, so that the top can route over the block.
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps. The M7 straps
 are minimum-width wires (0.032 µm), each centred between two reserved tracks,
 so that 0.064 µm stays clear on either side. The kit allows M7 wires of
 0.032 µm or of 0.160 µm and wider, and a wire wider than 0.032 µm needs
 0.072 µm of spacing, so a wide strap would cover a reserved track. The
-straps are therefore many and narrow: VSS at x = 3.376 + 2.688 n µm and VDD
-at x = 4.720 + 2.688 n µm, 68 of each. They are the block's supply pins, and
-the top joins them from its M8 straps.
+straps are therefore many and narrow. The VSS straps lie at
+x = 3.376 + 2.688 n µm and the VDD straps at x = 4.720 + 2.688 n µm, and as
+the core ends at x = 190.134 µm there are 70 VSS straps (n = 0 to 69) and 69
+VDD straps (n = 0 to 68). They are the block's supply pins, and the top joins
+them from its M8 straps.
 
 Static IR drop is at most 2% on each rail. This is the block's share, and the
 drop in the top's grid adds to it. The analysis uses 1.5 mW for each macro at
@@ -932,8 +941,7 @@ Full scan uses 15 chains on ``clk`` and a 16th chain holding the ``cfg_clk``
 flip-flops, on ``scan_in[15]`` and ``scan_out[15]``. The 15 ``clk`` chains are
 balanced within 10% and hold 1,375 to 1,376 flip-flops each at D = 2. The 63
 ``cfg_clk`` flip-flops get a chain of their own, so that no chain crosses
-between the two clocks (commit 473b8be, ``make place``). The chains are
-stitched by location after global placement, so ``scan_out`` is tied low in
-the RTL. During shift
-``scan_en`` opens all clock gates through their test enables, and shift runs at
-10 ns.
+between the two clocks (routed build of commit 972fb50, runs/007). The
+chains are stitched by location after global placement, so ``scan_out`` is
+tied low in the RTL. During shift ``scan_en`` opens all clock gates through
+their test enables, and shift runs at 10 ns.
