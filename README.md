@@ -86,10 +86,14 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the model's unit tests, the four-state simulation (and a copy with a
-reset removed, which must fail), `signoff run signoff/rdh.toml --only
-lock,design,bench,coverage,mutants`, synthesis through global placement with
-the flow's own checks in both modes (`make ci`), `signoff run --early` on the
-placed database, and the floorplan and scan check. It takes about 30 minutes.
+reset removed, which must fail), the proof of the merge-tree gates' enables
+(and a copy without one term, which must fail), `signoff run
+signoff/rdh.toml --only lock,design,bench,coverage,mutants`, synthesis
+through global placement with the flow's own checks in both modes (`make
+ci`), `signoff run --early` on the placed database, and the floorplan and
+scan check. The parts run side by side (`make -j4`), since global placement
+is the longest step; a fresh clone took 20 min 46 s on this machine with a
+layout run beside it (commit 7515c11).
 
 Flow stages, each saving a database under `build/rdh/` and rebuilt only when
 the content of its inputs changes:
@@ -130,6 +134,9 @@ These cover what `signoff` does not judge:
 | no control output unknown after reset (Icarus, four-state) | `make xprop` | the result valid register without its reset |
 | floorplan and scan against the plan | `make fpcheck` (`--self-test` for the bad copies) | 13 bad copies of the databases and chain list |
 | flow checks: unmatched constraints, unconstrained endpoints, illegal macros, unconnected supplies | `make ci` | an unmatched port name, a missing input delay, a removed reset bound, a macro off grid, a disconnected macro supply, removed straps |
+| a merge tree's clock gate opens whenever a node gate below it does, over every register state (yosys sat) | `make gates` | the RTL without a node's `prio_b` term (also without `buf_valid` or `out_valid`) |
+| LEF abstract: reserved M7 tracks and supply pins free, obstructions on routing layers only | `scripts/check_lef.py` in `make views` | an M7 rectangle over a track or a strap, an implant obstruction, an unparsed line, a missing section or file |
+| control net trees: depth at most 6, slew within 320 ps | end of `make place` | trees built without the fanout limit (depth 12 and 7) |
 
 ## Documents
 
