@@ -93,7 +93,7 @@ through global placement with the flow's own checks in both modes (`make
 ci`), `signoff run --early` on the placed database, and the floorplan and
 scan check. The parts run side by side (`make -j4`), since global placement
 is the longest step; a fresh clone took 20 min 46 s on this machine with a
-layout run beside it (commit 7515c11).
+layout run beside it (commit 705d89e).
 
 Flow stages, each saving a database under `build/rdh/` and rebuilt only when
 the content of its inputs changes:
