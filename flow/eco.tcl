@@ -218,8 +218,49 @@ proc swap_vt_on_hold_paths {max_rounds margin} {
   return $swapped
 }
 
+# Threshold-voltage swaps on slow clock leaves
+# A clock pin over 55 ps at TT gets its driver's SLVT twin in place, where the twin has the
+# same size and pins. Leaf nets route as signals on M2 and M3, and the stronger drive keeps
+# the pin under the kit's 60 ps limit without new wires.
+proc swap_vt_on_slow_clock_leaves {threshold} {
+  set db [ord::get_db]
+  set drivers [dict create]
+  foreach pin [get_pins -of_objects [get_cells *] -filter is_clock] {
+    if {[clock_slew $pin] <= $threshold} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    dict set drivers [$inst getName] [list $inst "[$inst getName]/[[$driver getMTerm] getName]"]
+  }
+  set swapped 0
+  dict for {name driver} $drivers {
+    lassign $driver inst pin_name
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_L [$master getName]]} {
+      continue
+    }
+    set twin [odb::dbDatabase_findMaster $db [string range [$master getName] 0 end-1]SL]
+    if {$twin eq "NULL" || ![same_pins $master $twin]} {
+      continue
+    }
+    replace_cell [get_cells -of_objects [get_pins $pin_name]] [lindex [get_lib_cells */[$twin getName]] 0]
+    incr swapped
+  }
+  note [format "  drivers of clock pins over %.0f ps at TT: %d, swapped to SLVT: %d" $threshold \
+    [dict size $drivers] $swapped]
+  return $swapped
+}
+
 set hold_margin 6.0
 report_slack "before"
+report_electrical "before" 55.0
+note "clock pins over 55 ps at TT: threshold-voltage swaps on their drivers"
+swap_vt_on_slow_clock_leaves 55.0
+report_electrical "after the clock driver swaps" 55.0
 if {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12 < $hold_margin} {
   note "hold at FF under $hold_margin ps: threshold-voltage swaps on the short paths"
   note "cells swapped to LVT in place: [swap_vt_on_hold_paths 5 $hold_margin]"
