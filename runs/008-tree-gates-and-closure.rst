@@ -1,0 +1,201 @@
+Merge-tree clock gates, clock balance under the gates, and the closure run
+=========================================================================
+
+Record 007 left one design miss, quarter-load power at 41.4% of full load
+against 40% (R9), and thin margins in setup, hold and clock-pin slew. This
+record covers the power diagnosis on the routed database of record 007, the
+change to the clock gating and the clock-tree stage, the trials at the
+clock-tree stage, and the clean-checkout run of the closure commit.
+
+Where the always-running clock power goes
+-----------------------------------------
+
+The instance power of record 007's routed database (``build/power/6_final``,
+typical corner, the build's SPEF), summed by kind of clock cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock cells, mW
+     - count
+     - idle
+     - quarter
+     - full
+   * - root tree of ``clk`` (99 of them delay buffers of the tree builder)
+     - 166
+     - 1.452
+     - 1.452
+     - 1.452
+   * - balance buffers ahead of the gates
+     - 428
+     - 0.818
+     - 0.818
+     - 0.818
+   * - clock gates
+     - 312
+     - 0.117
+     - 0.183
+     - 0.247
+   * - buffers under the gates
+     - 2,893
+     - 0.040
+     - 3.470
+     - 9.285
+
+The gates' own clock pins cost little (4 µW for twelve idle gates). What
+runs in every window is the tree above the gates, 2.3 mW of the 19.50 mW in
+the quarter window, and more than half of it is delay that balances the
+gates' branches: the tree builder's delay buffers and the balance buffers
+ahead of the gates. A gate per merge tree removes only the trunk's share
+that reaches the idle trees' 36 node gates, about 0.3 mW by that share,
+which alone does not reach 40%.
+
+Change
+------
+
+Commit 93e8601 put a clock gate ahead of each merge tree's node gates and
+one ahead of each group of four port buffers, with enables that cover every
+condition under which a gate below opens (proved by ``make gates``). A check
+of the change before its RTL was written is in *Design review*, rows R18 to
+R25. At the clock-tree stage the port group gates' enables, which must see
+``pe_valid`` in the cycle of a transfer at a clock pin one gate and a small
+tree ahead of the leaf gates, missed setup at SS::
+
+    -78.451 ps  g_port_group[3].u_gate_group.u_icg/ENA   (trial B)
+    -24.194 ps  g_port_group[2].u_gate_group.u_icg/ENA   (trial A)
+
+Commit 2e9604f took the port group gates out again and kept the four tree
+gates. The clock-tree stage now builds the tree to the gates' clock pins
+(no delay buffers of the tree builder), moves each tree gate's clock input
+up the trunk by the delay that the gate and its small tree add, and
+balances the gated branches with BUFx2 under each gate, where they run only
+while the gate is open, unless the gate's enable has less than 30 ps of
+setup slack (commit 7515c11).
+
+Trials at the clock-tree stage
+------------------------------
+
+Each trial ran the clock-tree stage on a placed database of the same RTL
+(the first three with the port group gates) in a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree builder
+     - balance
+     - gated branches before the balance (SS mean arrival)
+     - balance buffers (under gates)
+     - rounds
+   * - old stage script
+     - with delay buffers
+     - ahead of the gates, one a round
+     - -
+     - 580
+     - 5
+   * - A
+     - without
+     - under the gates, one a round
+     - -
+     - 2,408 (1,834), 22 branches still early
+     - 12
+   * - B
+     - with delay buffers
+     - under the gates, one a round
+     - median 528.6, max 581.1 ps
+     - 1,371 (948)
+     - 12
+   * - D
+     - without
+     - one BUFx2 for each 25 ps early
+     - median 367.7, max 443.4 ps
+     - 1,521 (1,121)
+     - 4
+   * - closure run (tree gates only)
+     - without
+     - one BUFx2 for each 25 ps early
+     - median 363.1, max 421.9 ps
+     - 1,146 (788)
+     - 3
+
+With the tree builder's own insertion delay, each tree gate's whole depth
+was balanced by delay buffers above the other gates, which pushed the
+median branch to 529 ps (trial B). Without it, the branches start within a
+few buffer delays of each other and the balance converges in three or four
+rounds.
+
+The clock-tree stage of the closure run (``cts_summary.rpt``)::
+
+    slow  setup  worst      4.0 ps  total        0.0 ps
+    slow  hold   worst      8.4 ps  total        0.0 ps
+    fast  hold   worst     -2.5 ps  total       -2.5 ps
+    clk slow    arrival at 20643 registers: min 380.9  mean 395.4  max 415.8 ps
+    clock pin slew at typical: worst 76.0 ps at g_port[7].u_buffer.u_gate_head.u_icg/CLK, 1 pins over 60 ps
+    clock tree buffers 3073, balance buffers 1146, slew buffers 0, macro clock buffers 16
+
+Record 007's build had a mean register arrival of 411.7 ps (398.2 to 432.8)
+at this stage, with 3,069 clock and 428 balance buffers. The one clock pin
+over 60 ps is a gate's clock pin on a trunk net, 44 µm from its buffer; the
+stage's slew rule looks at register clock pins only, and it runs before the
+tree gates move onto trunk nets.
+
+Power at the clock-tree stage
+-----------------------------
+
+``scripts/power_windows.py`` on the clock-tree databases with estimated
+wire RC, before (record 007's build) and after (the closure run). The
+closure run's database was read with its nets renamed as the finish stage
+does, since the balance step names a new buffer and its net alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - idle before
+     - idle after
+     - quarter before
+     - quarter after
+     - full before
+     - full after
+   * - clock tree
+     - 2.300
+     - 1.489
+     - 5.372
+     - 4.771
+     - 10.532
+     - 10.235
+   * - flip-flops
+     - 0.116
+     - 0.119
+     - 6.373
+     - 5.672
+     - 18.277
+     - 17.759
+   * - logic
+     - 0.311
+     - -0.288
+     - 6.761
+     - 6.770
+     - 16.617
+     - 16.588
+   * - standard cells
+     - 2.844
+     - 1.407
+     - 18.686
+     - 17.291
+     - 45.664
+     - 44.778
+   * - quarter / full
+     -
+     -
+     - 40.9%
+     - 38.6%
+     -
+     -
+
+The after columns hold an error of the power calculation: 97 cells in the
+idle window (-0.97 mW in all, -0.43 mW on a single AO32 of the crossbar)
+and 99 in the quarter window (-0.05 mW) report negative state-dependent
+leakage. The before database shows none. The cause was not found; the
+quarter/full figure moves by less than 0.1 point with those cells taken
+out, and the idle figure is not usable.
