@@ -169,5 +169,25 @@ FF. A dash means the stage did not reach that figure.
      - DRC, LVS, routing pass
      - SIGNOFF PASS, 27 passed; own power check fails (quarter/full 41.4%); 8 cells to SLVT
      - 007
+   * - clock-tree trials with port group and tree gates
+     - 93e8601 and scratch versions of the clock-tree stage
+     - clock tree
+     - -78.5 (B), -24.2 (A), +0.7 (D) after repair
+     - -
+     - -
+     - -
+     - -
+     - balance buffers 1,371 / 2,408 / 1,521; port group gates' enables miss setup
+     - 008
+   * - closure run, clock-tree stage
+     - 7515c11
+     - clock tree (clean clone)
+     - +4.0
+     - 0
+     - +8.4 SS / -2.5 FF
+     - -
+     - -
+     - 1,146 balance buffers (788 under gates); quarter/full 38.6% estimated (40.9% before)
+     - 008
 
 The bench figures are recorded in record 002 and in the README.
