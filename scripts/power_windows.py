@@ -409,6 +409,36 @@ def end_of_window(vcd, end_ns):
         raise CheckError(f"{vcd} ends at {last} ps, not at the window end {end_ps} ps")
 
 
+def rebase_window(vcd, start_ns):
+    """Shift the dump so that the window starts at time 0.
+
+    The timer takes a net that never changes in a dump as holding its value from time 0, so
+    with the window's own start time a net held at 1 read a static probability of the end
+    time over the window length (4.9 for the idle window). State-dependent internal power
+    and leakage then came out wrong, negative for some cells."""
+    start_ps = round(start_ns * 1000)
+    rebased = vcd.with_suffix(".rebased")
+    first = None
+    with open(vcd) as reader, open(rebased, "w") as writer:
+        for line in reader:
+            if line[:1] == "#" and line[1:].strip().isdigit():
+                stamp = int(line[1:])
+                if first is None:
+                    first = stamp
+                    if first == 0:
+                        break
+                    if first != start_ps:
+                        raise CheckError(f"{vcd} starts at {first} ps, not at the window start {start_ps} ps")
+                line = f"#{stamp - start_ps}\n"
+            writer.write(line)
+    if first is None:
+        raise CheckError(f"{vcd} has no time stamp")
+    if first == 0:
+        rebased.unlink()
+    else:
+        rebased.replace(vcd)
+
+
 # fabricated idle window with every gated clock running, for the self-test
 
 def open_gates_vcd(source, target, instances, cells):
@@ -540,9 +570,10 @@ def check(args):
 
     def dump(window):
         vcd = out / f"{window}.vcd"
-        if args.reuse and vcd.exists():
-            return vcd
         start, end = windows[window]
+        if args.reuse and vcd.exists():
+            rebase_window(vcd, start)
+            return vcd
         log = run([str(binary)] + workload + [f"+dump_file={vcd}", f"+dump_from_ns={start}", f"+dump_to_ns={end}"],
                   out / f"{window}.sim.log", timeout=3600)
         if not re.search(rf"^FIGURE {window}_end_ns {end:.3f}$", log, re.M):
@@ -550,6 +581,7 @@ def check(args):
         if not vcd.exists() or vcd.stat().st_size == 0:
             raise CheckError(f"no dump for the {window} window")
         end_of_window(vcd, windows[window][1])
+        rebase_window(vcd, start)
         return vcd
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
