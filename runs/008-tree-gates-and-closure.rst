@@ -159,43 +159,59 @@ does, since the balance step names a new buffer and its net alike:
      - full after
    * - clock tree
      - 2.300
-     - 1.489
+     - 1.488
      - 5.372
-     - 4.771
+     - 4.760
      - 10.532
-     - 10.235
+     - 10.234
+   * - clock gates
+     - 0.117
+     - 0.100
+     - 0.179
+     - 0.158
+     - 0.239
+     - 0.221
    * - flip-flops
      - 0.116
-     - 0.119
+     - 0.116
      - 6.373
-     - 5.672
+     - 6.384
      - 18.277
-     - 17.759
+     - 18.163
    * - logic
      - 0.311
-     - -0.288
+     - 0.339
      - 6.761
-     - 6.770
+     - 6.716
      - 16.617
-     - 16.588
+     - 16.579
    * - standard cells
      - 2.844
-     - 1.407
+     - 2.044
      - 18.686
-     - 17.291
+     - 18.018
      - 45.664
-     - 44.778
+     - 45.196
    * - quarter / full
      -
      -
      - 40.9%
-     - 38.6%
+     - 39.9%
      -
      -
 
-The after columns hold an error of the power calculation: 97 cells in the
-idle window (-0.97 mW in all, -0.43 mW on a single AO32 of the crossbar)
-and 99 in the quarter window (-0.05 mW) report negative state-dependent
-leakage. The before database shows none. The cause was not found; the
-quarter/full figure moves by less than 0.1 point with those cells taken
-out, and the idle figure is not usable.
+The first reading of the after database gave 38.6%, with 97 cells of the
+idle window and 99 of the quarter window at negative leakage (-0.43 mW on one
+AO32 of the crossbar). The timer had taken nets that never change in a dump
+as holding their first value from time 0, while each dump started at its
+window's start: a net held at 1 in the idle window read a static probability
+of 4.878, which is 2931.5 ns over 601 ns, and the state-dependent internal
+power and leakage of the cells that read it came out wrong. Commit d96e640
+rebases each dump to start at 0; the figures above are from it. Record 007's
+database reads the same with and without the fix, so its figures stand.
+
+At the clock-tree stage the change takes 0.8 mW off the clock tree at idle
+and 0.6 mW in the quarter window, where the balance delay no longer runs
+ahead of idle gates and the idle trees' trunk stops. Full load falls by
+less, so the ratio gains one point. Record 007 lost another 0.5 points
+between this stage and the routed design with its SPEF.
