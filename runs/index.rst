@@ -187,7 +187,7 @@ FF. A dash means the stage did not reach that figure.
      - +8.4 SS / -2.5 FF
      - -
      - -
-     - 1,146 balance buffers (788 under gates); quarter/full 38.6% estimated (40.9% before)
+     - 1,146 balance buffers (788 under gates); quarter/full 39.9% estimated (40.9% before)
      - 008
 
 The bench figures are recorded in record 002 and in the README.
