@@ -215,3 +215,47 @@ and 0.6 mW in the quarter window, where the balance delay no longer runs
 ahead of idle gates and the idle trees' trunk stops. Full load falls by
 less, so the ratio gains one point. Record 007 lost another 0.5 points
 between this stage and the routed design with its SPEF.
+
+Closure run
+-----------
+
+``make signoff`` from a fresh clone of commit 7515c11 in ``/work/closure``,
+beside the locked limits, 8 threads, started 13:15. Commits 08d8762 (the
+ECO's clock-driver swaps) and d96e640 (the power script's rebased dumps)
+were pulled into the clone while the route stage ran; they change only the
+ECO stage and the power check, which had not run, so the stages that ran
+before are those of the pulled commit as well.
+
+Placement (``place_summary.rpt``, ``place_fanout.rpt``)::
+
+    worst slack max 15.38
+    standard cells (no taps) 95018, flops 20698, clock gates 316
+    SLVT cells 15398 (16.2%)
+
+Edits (``edits_summary.rpt``)::
+
+    global route, before the edits: 375 slew, 0 capacitance violations; clock pins at TT: 86 over 60 ps, 155 over 45 ps, worst 86.2 ps
+    constant nets: 3 split, 239 tie cells added
+    port buffers: 44 added
+    clock leaf nets with a pin over 45 ps at TT: 22; 22 split with a twin buffer
+
+Route stage, global route (``route_summary.rpt``)::
+
+    global route overflow 0
+    global route
+      slow  setup  worst    -88.5 ps  total   -43357.0 ps
+      fast  hold   worst    -11.7 ps  total     -246.5 ps
+    global route: 59 slew, 0 capacitance violations; clock pins at TT: 24 over 60 ps, 48 over 50 ps, worst 86.8 ps
+    global route after repair
+      slow  setup  worst    -29.0 ps  total      -29.0 ps
+      slow  hold   worst     26.7 ps  total        0.0 ps
+      fast  hold   worst     13.8 ps  total        0.0 ps
+
+The hold margin of 16 ps left 13.8 ps at FF on global-route parasitics,
+where record 007's 10 ps left 9.7 ps. The setup repair with its 15 ps margin
+left one endpoint, the enable of ``g_tree[2].u_tree.u_root`` entry 0's gate.
+The clock leaf estimate is worse than record 007's at the same point (24
+pins over 60 ps against 18): the balance buffers under the gates are BUFx2,
+and a last one that drives a gate's registers directly is weak for them.
+Detailed routing was slower than in record 007 (the first iteration 34 min
+against 26, at up to 42.8 GB).
