@@ -255,7 +255,31 @@ The hold margin of 16 ps left 13.8 ps at FF on global-route parasitics,
 where record 007's 10 ps left 9.7 ps. The setup repair with its 15 ps margin
 left one endpoint, the enable of ``g_tree[2].u_tree.u_root`` entry 0's gate.
 The clock leaf estimate is worse than record 007's at the same point (24
-pins over 60 ps against 18): the balance buffers under the gates are BUFx2,
-and a last one that drives a gate's registers directly is weak for them.
-Detailed routing was slower than in record 007 (the first iteration 34 min
-against 26, at up to 42.8 GB).
+pins over 60 ps against 18). Detailed routing was slower than in record 007
+(the first iteration 34 min against 26, at up to 42.8 GB) and ended with 0
+violations at 17:40.
+
+Extraction (``route_summary.rpt``)::
+
+    detailed route, extracted
+      slow  setup  worst     -7.0 ps  total       -7.0 ps
+      slow  hold   worst     19.4 ps  total        0.0 ps
+      fast  hold   worst      7.1 ps  total        0.0 ps
+    detailed route, extracted: 10 slew, 0 capacitance violations; clock pins at TT: 15 over 60 ps, 19 over 50 ps, worst 76.5 ps
+
+ECO (``eco_summary.rpt``)::
+
+    drivers of clock pins over 55 ps at TT: 2, swapped to SLVT: 2
+    after the clock driver swaps: 10 slew, 0 capacitance violations; clock pins at TT: 15 over 60 ps, 15 over 55 ps, worst 75.0 ps
+    setup missed at SS: threshold-voltage swaps on the failing paths
+      round 1: no cell left to swap
+    limits missed; the reroute is not asked for (ECO_REROUTE=1): the routed database is written without a reroute
+
+Hold at FF keeps 7.1 ps, above the 6 ps that the top's flat timing needs.
+Setup misses by 6.9 ps on the one enable. The clock pins over 60 ps are the
+registers of one leaf net of bank 1's result queue (``g_queue_slot[1]``), a
+BUFx12 whose 16 registers lie 15 to 22 µm away, routed on M2 and M3 (read
+with the route stage's SPEF at TT, worst 76.5 ps); beside them, the clock pin
+of port 7's head gate on a trunk net 44 µm from its buffer reads 70.1 ps.
+The twin split of the edits stage had not caught that leaf on its global
+route estimate. The balance buffers under the gates are not among them.

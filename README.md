@@ -31,13 +31,13 @@ figures from that build are marked "closure run".
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | WNS +6.8 ps, TNS 0 (flow); signoff +6.752 ps, after 8 Vt swaps; -9.8 ps on 34 endpoints before the ECO (clean run). Closure run: +4.0 ps after the clock tree; -29.0 ps on one node gate's enable after the global-route repair with its 15 ps margin | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
-| hold at SS and FF | 8 ps uncertainty | +20.5 ps at SS, +2.1 ps at FF (signoff +20.48 / +2.06 ps). Closure run after the global-route repair with its 16 ps margin: +26.7 ps SS, +13.8 ps FF | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
+| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | WNS +6.8 ps, TNS 0 (flow); signoff +6.752 ps, after 8 Vt swaps; -9.8 ps on 34 endpoints before the ECO (clean run). Closure run: +4.0 ps after the clock tree; -29.0 ps on one node gate's enable after the global-route repair with its 15 ps margin; **-6.9 ps** on that endpoint extracted, after the ECO | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
+| hold at SS and FF | 8 ps uncertainty | +20.5 ps at SS, +2.1 ps at FF (signoff +20.48 / +2.06 ps). Closure run after the global-route repair with its 16 ps margin: +26.7 ps SS, +13.8 ps FF; extracted +19.4 ps SS, +7.1 ps FF | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
 | setup and hold, sign-off | both modes, slow and fast corners, 5% OCV | 36 of 36 items pass | `make signoff` on the ECO build, commit ceafa74, runs/007 |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | pass: 0 slew, 0 capacitance violations, every port buffered (electrical 13 of 13) | `make signoff` from a clean checkout, commit 972fb50, runs/007, and the ECO build |
 | DRC, LVS | no error beyond a stock block's | pass (DRC on 80 of 400 windows, LVS traced to cell pins) | `make signoff` from a clean checkout, commit 972fb50, runs/007, and the ECO build |
 | routing | M2 to M6 for signals, reserved M7 tracks free | pass; 0 router violations, 0 antenna violations, global route without overflow | `make signoff` from a clean checkout, commit 972fb50, runs/007, and the ECO build |
-| clock tree | clock-pin slew within 60 ps at TT | pass: worst 59.2 ps, 0 of 20,698 pins over (11 over in runs/006). Closure run: mean register arrival 395.4 ps at SS after the clock tree (411.7 before); global-route estimate worst 86.8 ps, 24 register clock pins over 60 ps (70.4 ps and 18 in runs/007, which extracted to 59.2 ps) | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
+| clock tree | clock-pin slew within 60 ps at TT | pass: worst 59.2 ps, 0 of 20,698 pins over (11 over in runs/006). Closure run: mean register arrival 395.4 ps at SS after the clock tree (411.7 before); global-route estimate worst 86.8 ps, 24 register clock pins over 60 ps (70.4 ps and 18 in runs/007, which extracted to 59.2 ps); extracted **75.0 ps**, 15 pins over 60 ps, all on one leaf net | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
 | configuration clock `cfg_clk` | 250 MHz | constrained; within the placed WNS above | `make place`, commit e51ddf5 |
 | port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | SDC accepted by the early sign-off in both modes | `make early`, commit a3186aa |
 | same-tag throughput | 16 flits per cycle | 16.0 | bench run `+test=throughput`, commits e51ddf5 and 2e9604f |
@@ -162,19 +162,23 @@ These cover what `signoff` does not judge:
   `pe_valid` at an early clock pin and missed setup by 24 to 78 ps
   (runs/008); the remaining levers are downstream per-flit power in the
   combine stage and the banks.
-- Clock-pin slew: the balance buffers now sit under the gates, and a BUFx2
-  there can drive a gate's registers directly. The global-route estimate of
-  the closure run reads 24 register clock pins over 60 ps (worst 86.8 ps);
-  the slew rule of the clock-tree stage looks at register pins only and runs
-  before the tree gates move onto trunk nets, where one gate's clock pin read
-  76 ps. The ECO swaps the drivers of slow pins to SLVT in place, which gave
-  1.2 ps on runs/007's layout. A stronger last balance buffer and the slew
-  rule over every clock pin after the gates move are the next fix.
-- Setup at a node gate's enable: after the global-route repair one enable of
-  a tree root's entry gate misses by 29 ps (with the 15 ps margin). The
-  root's ready comes late from the crossbar; whether the balance under the
-  launching registers' gates adds to it has not been read from the path. The
-  ECO's setup swaps act on it after routing.
+- Clock-pin slew: in the closure run's routed layout 15 register clock pins
+  read over 60 ps at TT (worst 76.5 ps, 75.0 ps after the ECO's driver
+  swaps). All of them are on one leaf net of bank 1's result queue, a BUFx12
+  whose 16 registers lie 15 to 22 um away with the net routed on M2 and M3,
+  as in runs/007 where such leaves reached 59.2 ps. A gate's clock pin on a
+  trunk net, 44 um from its buffer after the tree gates moved, reads 70.1 ps.
+  The edits stage's twin split did not catch the leaf at its global-route
+  estimate. Routing the leaf nets on higher layers, or splitting leaves by
+  distance at the clock-tree stage, and running the slew rule over every
+  clock pin after the tree gates move, are the next fixes.
+- Setup at a node gate's enable: one enable of a tree root's entry gate
+  misses by 29 ps after the global-route repair (with its 15 ps margin) and by
+  6.9 ps extracted; the ECO found no cell on the path to swap. The root's
+  ready comes late from the crossbar; whether the balance under the launching
+  registers' gates adds to it has not been read from the path.
+- Ten signal nets over their slew limit in the closure run's routed layout,
+  which the ECO reports and, without a reroute, leaves.
 - The release runs (`signoff run --release` on a clean-checkout build of the
   release commit) have not been made.
 - Sign-off's DRC ran on 80 of the die's 400 windows (its default draw).
