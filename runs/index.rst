@@ -189,5 +189,15 @@ FF. A dash means the stage did not reach that figure.
      - -
      - 1,146 balance buffers (788 under gates); quarter/full 39.9% estimated (40.9% before)
      - 008
+   * - closure run, route and ECO
+     - 7515c11 with 08d8762 and d96e640
+     - detailed route, extraction, ECO (clean clone)
+     - -6.9 (flow's extraction, after the ECO), 1 endpoint
+     - -6.9
+     - +19.4 SS / +7.1 FF
+     - 0
+     - 0 router violations
+     - 10 signal slew violations; 15 clock pins over 60 ps (75.0 ps) on one leaf net; sign-off run not finished in this record
+     - 008
 
 The bench figures are recorded in record 002 and in the README.
