@@ -283,3 +283,104 @@ with the route stage's SPEF at TT, worst 76.5 ps); beside them, the clock pin
 of port 7's head gate on a trunk net 44 µm from its buffer reads 70.1 ps.
 The twin split of the edits stage had not caught that leaf on its global
 route estimate. The balance buffers under the gates are not among them.
+
+Final database and power
+------------------------
+
+The finish stage's extraction of the final database (``final_summary.rpt``)::
+
+    slow  setup  worst     -6.5 ps  total       -6.5 ps
+    slow  hold   worst     19.3 ps  total        0.0 ps
+    fast  hold   worst      7.2 ps  total        0.0 ps
+    slew violations 10, capacitance violations 0; clock pins over 60 ps at TT 15, worst 75.0 ps
+
+``scripts/power_windows.py`` on the final database with its SPEF (commit
+d96e640, run beside the views in a scratch folder; typical corner)::
+
+    idle/full                4.8%   limit 15%, ok
+    quarter/full            40.1%   limit 40%, over
+    spread_quarter/full     59.9%   reported only
+    gated flip-flops        99.8%   20650 of 20698, at least 92%
+    SLVT cells              13.1%   15520 of 118433 standard cells, at most 25%
+
+Routed, before (record 007's build, ECO database) and after (the closure
+run), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - idle before
+     - idle after
+     - quarter before
+     - quarter after
+     - full before
+     - full after
+   * - clock tree
+     - 2.632
+     - 1.722
+     - 6.127
+     - 5.411
+     - 11.942
+     - 11.587
+   * - clock gates
+     - 0.117
+     - 0.100
+     - 0.183
+     - 0.162
+     - 0.247
+     - 0.229
+   * - flip-flops
+     - 0.116
+     - 0.116
+     - 6.366
+     - 6.371
+     - 18.233
+     - 18.125
+   * - logic
+     - 0.312
+     - 0.342
+     - 6.824
+     - 6.915
+     - 16.649
+     - 17.074
+   * - banks (unit ``g_bank.u_bank``)
+     - 0.796
+     - 0.229
+     - 3.821
+     - 3.315
+     - 3.821
+     - 3.315
+   * - standard cells
+     - 3.176
+     - 2.280
+     - 19.500
+     - 18.858
+     - 47.070
+     - 47.015
+   * - quarter / full
+     -
+     -
+     - 41.4%
+     - 40.1%
+     -
+     -
+
+The clock tree at idle fell by 0.9 mW and in the quarter window by 0.7 mW,
+but full load barely moved: the balance buffers under the gates run in the
+full window, and the logic grew by 0.4 mW there. The third attempt leaves
+quarter load 0.1 point over the limit (0.05 mW), short of the aim of 38%.
+The row stays in ``signoff/pending``. The next levers are the port buffers'
+clock (their gates stay open for the twelve idle ports) and the fixed
+per-flit power downstream of the trees (combine stage 1.8 mW and banks
+3.3 mW in both windows).
+
+Not done in this record
+-----------------------
+
+The closure run's ``signoff run`` had started after the views and had not
+finished when this record was written, so its verdict, the hand-off views of
+this build, ``runs/signoff.csv`` and the release run are not recorded. From
+the flow's own reports it will miss setup (-6.5 ps on one gate enable), the
+clock-pin slew limit (15 pins up to 75.0 ps) and the slew limit on 10 signal
+nets; those figures are the flow's, not sign-off's.

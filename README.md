@@ -32,7 +32,7 @@ figures from that build are marked "closure run".
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | WNS +6.8 ps, TNS 0 (flow); signoff +6.752 ps, after 8 Vt swaps; -9.8 ps on 34 endpoints before the ECO (clean run). Closure run: +4.0 ps after the clock tree; -29.0 ps on one node gate's enable after the global-route repair with its 15 ps margin; **-6.9 ps** on that endpoint extracted, after the ECO | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
+| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | WNS +6.8 ps, TNS 0 (flow); signoff +6.752 ps, after 8 Vt swaps; -9.8 ps on 34 endpoints before the ECO (clean run). Closure run: +4.0 ps after the clock tree; -29.0 ps on one node gate's enable after the global-route repair with its 15 ps margin; **-6.9 ps** on that endpoint extracted, after the ECO (-6.5 ps in the final database) | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
 | hold at SS and FF | 8 ps uncertainty | +20.5 ps at SS, +2.1 ps at FF (signoff +20.48 / +2.06 ps). Closure run after the global-route repair with its 16 ps margin: +26.7 ps SS, +13.8 ps FF; extracted +19.4 ps SS, +7.1 ps FF | `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
 | setup and hold, sign-off | both modes, slow and fast corners, 5% OCV | 36 of 36 items pass | `make signoff` on the ECO build, commit ceafa74, runs/007 |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | pass: 0 slew, 0 capacitance violations, every port buffered (electrical 13 of 13) | `make signoff` from a clean checkout, commit 972fb50, runs/007, and the ECO build |
@@ -49,8 +49,8 @@ figures from that build are marked "closure run".
 | SLVT share | at most 25% of cells | 12.2% (13,862 of 113,278 routed standard cells) | `scripts/power_windows.py` in `make signoff` on the ECO build, commit ceafa74, runs/007 |
 | flip-flops behind clock gates | at least 92% | 99.8% (20,650 of 20,698) | `scripts/power_windows.py` in `make signoff` on the ECO build, commit ceafa74, runs/007 |
 | static IR drop | at most 2% per rail | 0.56% VDD, 0.60% VSS at 43.83 mW, fed at the M8 crossings | `make signoff` on the ECO build, commit ceafa74, runs/007 |
-| idle power / full load | at most 15% | 6.7% (3.18 of 47.07 mW of standard cells). Closure run at the clock tree, estimated wires: 4.5% | `scripts/power_windows.py` with the build's SPEF, `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
-| quarter load / full load | at most 40% | **missed**: 41.4% (19.50 of 47.07 mW). Closure run at the clock tree, estimated wires: 39.9% (18.02 of 45.20 mW; 40.9% for runs/007's build at that stage) | `scripts/power_windows.py` with the build's SPEF, `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
+| idle power / full load | at most 15% | 6.7% (3.18 of 47.07 mW of standard cells). Closure run at the clock tree, estimated wires: 4.5%; routed: 4.8% | `scripts/power_windows.py` with the build's SPEF, `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
+| quarter load / full load | at most 40% | **missed**: 41.4% (19.50 of 47.07 mW). Closure run at the clock tree, estimated wires: 39.9% (18.02 of 45.20 mW; 40.9% for runs/007's build at that stage); routed, final SPEF: **40.1%** (18.86 of 47.02 mW) | `scripts/power_windows.py` with the build's SPEF, `make signoff` on the ECO build, commit ceafa74, runs/007; closure run, runs/008 |
 | scan | full scan, 15 chains on `clk` within 10%, one on `cfg_clk` | 15 chains of 1,375 to 1,376 flops, one of 63; shift simulation passes on the routed netlist | `make fpcheck` (floorplan), `scripts/scan_shift.py` on `6_final.odb` in `make signoff` on the ECO build, commit ceafa74, runs/007 |
 | size | about 50,000 placed cells (plan) | 89,921 synthesized at 473b8be, 93,432 placed at e51ddf5; the plan was corrected (runs/001) | `make depths`, `make place` |
 
@@ -65,12 +65,15 @@ pass again.
 
 ## Status
 
-The design is **not signed off**. The last complete build missed
-quarter-load power (41.4% of full load against at most 40%, R9), which is
-listed in `signoff/pending`. The merge-tree gates and the balance under the
-gates bring the clock-tree stage's estimate from 40.9% to 39.9% (runs/008);
-routing added 0.5 points in runs/007, so the routed figure of the closure
-run decides. Its sign-off run had not finished when this was written.
+The design is **not signed off**. Quarter-load power misses its limit
+(R9) after three attempts: 41.4% of full load in runs/007 and 40.1% in the
+closure run's routed design (runs/008), against at most 40%; it is listed in
+`signoff/pending`. The closure run's routed layout also misses setup by
+6.5 ps on one gate enable, the clock-pin slew limit on one leaf net (75.0 ps)
+and the slew limit on 10 signal nets, by the flow's own extraction. Its
+`signoff run` had not finished when this was written, so no sign-off verdict
+of that build is recorded, and the hand-off views and `runs/signoff.csv`
+are still those of runs/007.
 
 **RTL freeze** is declared at commit e51ddf5. The synthesized standard-cell
 area is 14,010 um2 at node depth 2, the macros add 2,247 um2, and the 46%
@@ -156,9 +159,8 @@ These cover what `signoff` does not judge:
 
 ## Open work
 
-- Quarter-load power: 41.4% in the last complete build, 39.9% estimated at
-  the clock-tree stage of the closure run. The closure run's routed figure
-  decides whether the row leaves `signoff/pending`. Gates per group of port
+- Quarter-load power: 40.1% routed in the closure run (41.4% in runs/007),
+  0.05 mW over the limit after three attempts. Gates per group of port
   buffers would stop the idle ports' clocks too, but their enable must see
   `pe_valid` at an early clock pin and missed setup by 24 to 78 ps
   (runs/008); the remaining levers are downstream per-flit power in the
