@@ -197,7 +197,7 @@ FF. A dash means the stage did not reach that figure.
      - +19.4 SS / +7.1 FF
      - 0
      - 0 router violations
-     - 10 signal slew violations; 15 clock pins over 60 ps (75.0 ps) on one leaf net; sign-off run not finished in this record
+     - quarter/full 40.1% routed (final SPEF); 10 signal slew violations; 15 clock pins over 60 ps (75.0 ps) on one leaf net; sign-off run not finished in this record
      - 008
 
 The bench figures are recorded in record 002 and in the README.
