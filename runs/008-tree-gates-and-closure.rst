@@ -375,12 +375,40 @@ clock (their gates stay open for the twelve idle ports) and the fixed
 per-flit power downstream of the trees (combine stage 1.8 mW and banks
 3.3 mW in both windows).
 
+Sign-off run of the closure build
+---------------------------------
+
+``signoff run signoff/rdh.toml --record`` started in the clone after the
+views, with the locked limits beside it, so ``lock`` was judged this time.
+The checks that had reported when this record was written::
+
+    PASS  lock         2 of 2 items passed
+    FAIL  rebuilt      0 of 3 items passed
+            fail views/rdh.lef: differs from build/rdh/views/rdh.lef
+            fail views/rdh_SS.lib: 12292 entries differ from build/rdh/views/rdh_SS.lib: rdh/area (19985.061 against 20416.502), ...
+    PASS  size, design, structure, bench, placement, coverage, crossings,
+          equiv, rtl, mutants, grid, lvs, gatesim, macros, drc, parasitics,
+          corners, power, ir
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 10 pins over; worst _15718_/A2 0.3263 ns (at most 0.32), _15725_/A2 0.3263 ns (at most 0.32)
+            fail slew/shift/FF: 10 pins over; worst _15718_/A2 0.3263 ns (at most 0.32), _15725_/A2 0.3263 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.006467 ns (at least 0), g_bank[0].u_bank/update_release$_DFF_P_/QN to g_tree[2].u_tree.u_root/g_entry[0].u_gate_entry.u_icg/ENA; 1 of 42348 endpoints miss, by 0.006467 ns in all
+
+Static IR drop read 0.81% on VDD and 0.72% on VSS (0.56% and 0.60% in
+record 007). ``rebuilt`` fails because the committed views are those of
+record 007's layout; they are renewed from a build that signs off. The setup
+miss runs from bank 0's release register, through the result path that
+sets the root's ready, into the enable of a tree root's entry gate: the path
+that the tree gates' early clock pins shortened. The electrical miss is 6 ps
+of slew at FF on ten inputs of one net.
+
 Not done in this record
 -----------------------
 
-The closure run's ``signoff run`` had started after the views and had not
-finished when this record was written, so its verdict, the hand-off views of
-this build, ``runs/signoff.csv`` and the release run are not recorded. From
-the flow's own reports it will miss setup (-6.5 ps on one gate enable), the
-clock-pin slew limit (15 pins up to 75.0 ps) and the slew limit on 10 signal
-nets; those figures are the flow's, not sign-off's.
+The sign-off run had not reached ``clocks``, ``routing``, ``sdc``,
+``constrained``, ``exceptions``, ``goals`` and ``record`` when this record
+was written, so its verdict, ``runs/signoff.csv`` of this build, the
+hand-off views of this build and the release run are not recorded. The
+flow's own report shows 15 clock pins over 60 ps at TT (75.0 ps), which the
+``clocks`` check is expected to fail.

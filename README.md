@@ -68,12 +68,14 @@ pass again.
 The design is **not signed off**. Quarter-load power misses its limit
 (R9) after three attempts: 41.4% of full load in runs/007 and 40.1% in the
 closure run's routed design (runs/008), against at most 40%; it is listed in
-`signoff/pending`. The closure run's routed layout also misses setup by
-6.5 ps on one gate enable, the clock-pin slew limit on one leaf net (75.0 ps)
-and the slew limit on 10 signal nets, by the flow's own extraction. Its
-`signoff run` had not finished when this was written, so no sign-off verdict
-of that build is recorded, and the hand-off views and `runs/signoff.csv`
-are still those of runs/007.
+`signoff/pending`. The closure run's `signoff run` (lock judged) had passed
+19 checks, DRC, LVS, gate-level simulation, equivalence, crossings, power and
+IR drop (0.81% / 0.72%) among them, and failed three when this was written:
+setup at SS by 6.467 ps on one gate enable, slew at FF on 10 pins by 6 ps,
+and `rebuilt`, since the committed views are still those of runs/007. Its
+clock-pin slew (75.0 ps on one leaf net by the flow's extraction) had not
+been judged yet, and no verdict or `runs/signoff.csv` of that build is
+recorded.
 
 **RTL freeze** is declared at commit e51ddf5. The synthesized standard-cell
 area is 14,010 um2 at node depth 2, the macros add 2,247 um2, and the 46%
