@@ -398,9 +398,10 @@ The checks that had reported when this record was written::
 Static IR drop read 0.81% on VDD and 0.72% on VSS (0.56% and 0.60% in
 record 007). ``rebuilt`` fails because the committed views are those of
 record 007's layout; they are renewed from a build that signs off. The setup
-miss runs from bank 0's release register, through the result path that
-sets the root's ready, into the enable of a tree root's entry gate: the path
-that the tree gates' early clock pins shortened. The electrical miss is 6 ps
+miss runs from bank 0's release register, through the logic that sets the
+roots' ready, into the enable of a tree root's entry gate, a gate under one
+of the new tree gates; how much of it the clock arrival at that gate costs
+was not read from the path. The electrical miss is 6 ps
 of slew at FF on ten inputs of one net.
 
 Not done in this record
