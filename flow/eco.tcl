@@ -158,6 +158,94 @@ proc swap_vt_on_setup_paths {max_rounds} {
   return $swapped
 }
 
+# Threshold-voltage swaps at the ends of failing setup paths
+# Where the data part of a failing path has no LVT cell left, its ends come next. A clock
+# gate whose enable misses setup gets its SLVT twin: its setup time at SS is 34 ps against
+# 41 ps (ICGx1), and its clock-to-output 2 to 3 ps shorter. The launching register gets its
+# SLVT twin where its output keeps 10 ps of hold slack. The gate's registers are then clocked
+# a little earlier, so each swap is kept only where setup at SS gains and hold at SS and FF
+# stays within its margin; otherwise it is undone. In runs/008 the one failing endpoint was a
+# merge-tree root's entry gate, 6.5 ps short, with every data cell on its path SLVT already.
+proc swap_vt_on_setup_ends {max_rounds hold_margin} {
+  set db [ord::get_db]
+  set swapped 0
+  set tried [dict create]
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+    if {$setup >= 0.0} {
+      break
+    }
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend ends $names
+    }
+    set candidates [dict create]
+    foreach names $ends {
+      # the endpoint, then the launching register (the first register met going back)
+      set end_pin [lindex $names 0]
+      set end_inst [[sta::sta_to_db_pin [get_pins $end_pin]] getInst]
+      if {[string match ICG* [[$end_inst getMaster] getName]]} {
+        dict set candidates [$end_inst getName] [list $end_inst $end_pin gate]
+      }
+      foreach pin_name [lrange $names 1 end] {
+        set pin [get_pins $pin_name]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          if {[get_property $pin direction] eq "output" && [get_property $pin slack_min] >= 10.0} {
+            dict set candidates [$inst getName] [list $inst $pin_name register]
+          }
+          break
+        }
+      }
+    }
+    set changed 0
+    dict for {name candidate} $candidates {
+      lassign $candidate inst pin_name kind
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set master [$inst getMaster]
+      if {![string match *_ASAP7_75t_L [$master getName]]} {
+        continue
+      }
+      set twin [odb::dbDatabase_findMaster $db [string range [$master getName] 0 end-1]SL]
+      if {$twin eq "NULL" || ![same_pins $master $twin]} {
+        continue
+      }
+      set cell [get_cells -of_objects [get_pins $pin_name]]
+      set before_setup [sta::worst_slack_scene [sta::find_scene slow] max]
+      set before_total [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+      replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+      set after_setup [sta::worst_slack_scene [sta::find_scene slow] max]
+      set after_total [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+      set hold_ss [sta::worst_slack_scene [sta::find_scene slow] min]
+      set hold_ff [sta::worst_slack_scene [sta::find_scene fast] min]
+      if {$after_total < $before_total || $after_setup < $before_setup || $hold_ss < 0.0
+          || $hold_ff * 1e12 < $hold_margin} {
+        replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
+        note [format "  %s %s: undone (setup %.1f ps, hold %.1f ps SS, %.1f ps FF)" $kind $name \
+          [expr {$after_setup * 1e12}] [expr {$hold_ss * 1e12}] [expr {$hold_ff * 1e12}]]
+        continue
+      }
+      note [format "  %s %s to SLVT: setup %.1f ps SS, hold %.1f ps SS, %.1f ps FF" $kind $name \
+        [expr {$after_setup * 1e12}] [expr {$hold_ss * 1e12}] [expr {$hold_ff * 1e12}]]
+      incr swapped
+      incr changed
+    }
+    if {$changed == 0} {
+      note "  round $round: no end left to swap"
+      break
+    }
+  }
+  return $swapped
+}
+
 # Threshold-voltage swaps on short hold paths
 # The top times the block flat, where hold inside a block reads 4 to 6 ps worse than alone,
 # so 6 ps are kept at FF. An SLVT cell on the data part of a path below that goes to its LVT
@@ -270,6 +358,11 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
   note "setup missed at SS: threshold-voltage swaps on the failing paths"
   note "cells swapped to SLVT in place: [swap_vt_on_setup_paths 5]"
   report_slack "after the swaps, on the route stage's parasitics"
+}
+if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
+  note "setup still missed at SS: threshold-voltage swaps at the failing paths' gates and registers"
+  note "gates and registers swapped to SLVT in place: [swap_vt_on_setup_ends 5 $hold_margin]"
+  report_slack "after the swaps at the ends, on the route stage's parasitics"
 }
 lassign [report_electrical "before" 55.0] slew_violations capacitance_violations clock_over
 set tie_nets [split_tie_nets 0]

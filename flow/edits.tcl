@@ -41,7 +41,7 @@ set clock_leaf_threshold 45.0
 report_electrical "global route, before the edits" $clock_leaf_threshold
 foreach limit {40 45 50 55 60} {
   set count 0
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_input_pins] {
     if {[clock_slew $pin] > $limit} {
       incr count
     }

@@ -31,13 +31,20 @@ proc clock_slew {pin} {
     [$vertex slew_scenes_string fall $typical max 0 1]]
 }
 
+# The clock pins that the slew limit covers: registers, clock gates and macros. The gates
+# sit on leaf nets beside registers, and one gate's clock pin read 70.1 ps extracted where
+# the registers' list alone had left it out (runs/008).
+proc clock_input_pins {} {
+  return [get_pins -of_objects [get_cells *] -filter is_clock]
+}
+
 # Slew and capacitance violations, and the clock pins over the limit (60 ps at TT) and over
 # the given threshold.
 proc report_electrical {title {threshold 60.0}} {
   set worst 0.0
   set over 0
   set over_threshold 0
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_input_pins] {
     set slew [clock_slew $pin]
     set worst [expr {max($worst, $slew)}]
     if {$slew > 60.0} {
@@ -187,10 +194,11 @@ proc buffer_ports_beside {apply} {
 # net's registers moves to a twin of the leaf buffer, fed from the same net and placed among
 # them, so that their latency stays that of one buffer stage. Returns the number of leaf
 # nets with a pin over the threshold.
+set ::clock_twin_index 0
 proc split_clock_leaves {threshold apply} {
   set block [ord::get_db_block]
   set leaf_nets [dict create]
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_input_pins] {
     if {[clock_slew $pin] > $threshold} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       dict set leaf_nets [$net getName] $net
@@ -219,8 +227,9 @@ proc split_clock_leaves {threshold apply} {
       }
       set sinks [lsort -real -index 0 $sinks]
       set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-      set twin [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_twin_${twins}_]
-      set twin_net [odb::dbNet_create $block eco_clock_twin_${twins}_net]
+      set name_index [incr ::clock_twin_index]
+      set twin [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_twin_${name_index}_]
+      set twin_net [odb::dbNet_create $block eco_clock_twin_${name_index}_net]
       $twin_net setSigType CLOCK
       [$twin findITerm A] connect [[$driver_inst findITerm A] getNet]
       [$twin findITerm Y] connect $twin_net
@@ -234,6 +243,21 @@ proc split_clock_leaves {threshold apply} {
         set sy [expr {$sy + $y}]
       }
       place_at $twin [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+      # The buffer moves to its remaining sinks: where a cluster lies away from its buffer,
+      # the near half is as far as the far half (bank 1's result queue leaf, 16 pins 15 to
+      # 22 um from its buffer, 75.0 ps extracted in runs/008). Its input is a trunk net,
+      # routed on the clock layers.
+      set near [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+      if {[llength $near]} {
+        set sx 0.0
+        set sy 0.0
+        foreach sink $near {
+          lassign $sink distance iterm x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        place_at $driver_inst [expr {$sx / [llength $near]}] [expr {$sy / [llength $near]}]
+      }
       incr twins
     }
   }

@@ -61,8 +61,10 @@ estimate_parasitics -global_routing
 report_slack "global route" $reports/route_summary.rpt
 report_electrical "global route" 50.0
 # The slew margin covers nets that the estimate reads below the limit and extraction above
-# it: a placement buffer with 67 loads and a register output on a long wire (runs/005).
-repair_design -slew_margin 20
+# it: a placement buffer with 67 loads and a register output on a long wire (runs/005), and
+# a placement buffer with 96 loads that a margin of 20% left at 326.3 ps extracted at FF,
+# 2% over the limit of 320 ps (runs/008).
+repair_design -slew_margin 30
 # Detailed routing took 11 ps of setup and 8 ps of FF hold from the global route estimate
 # (runs/007), so both are repaired here with margins that cover that shift.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 10
