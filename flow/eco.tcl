@@ -246,6 +246,107 @@ proc swap_vt_on_setup_ends {max_rounds hold_margin} {
   return $swapped
 }
 
+# Leakage recovery
+# Leakage counts in every load window alike, so it weighs most at low load: the SLVT cells
+# leaked 0.22 to 0.25 mW at TT in the closure build (runs/008), against 0.15 to 0.17 mW for
+# the LVT cells, seven times as many. An SLVT combinational cell or buffer goes to its LVT
+# twin in place where its output keeps at least 25 ps of setup slack; cells on the clock
+# network, registers and clock gates stay. The slower cells can add up along one path, so
+# every endpoint that falls under 10 ps of setup slack at SS, or under its slack before,
+# gets its path's recovered cells back, round by round, until none is left under it.
+# The slower cells only add hold slack.
+proc recover_leakage {keep floor max_rounds} {
+  set db [ord::get_db]
+  set before [sta::worst_slack_scene [sta::find_scene slow] max]
+  set floor_s [expr {min($floor * 1e-12, $before)}]
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $name] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $name]} {
+      continue
+    }
+    set on_clock 0
+    set output {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[sta::is_clock $pin]} {
+        set on_clock 1
+      }
+      if {[get_property $pin direction] eq "output"} {
+        lappend output $pin
+      }
+    }
+    if {$on_clock || [llength $output] != 1} {
+      continue
+    }
+    set slack [get_property [lindex $output 0] slack_max]
+    if {$slack eq "" || $slack == "INF" || $slack < $keep} {
+      continue
+    }
+    set twin [odb::dbDatabase_findMaster $db "[string range $name 0 end-2]L"]
+    if {$twin eq "NULL" || ![same_pins [$inst getMaster] $twin]} {
+      continue
+    }
+    lappend candidates [list [$inst getName] $name [$twin getName]]
+  }
+  set recovered [dict create]
+  foreach candidate $candidates {
+    lassign $candidate inst_name fast slow
+    replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$slow] 0]
+    dict set recovered $inst_name $fast
+  }
+  note [format "  SLVT cells with %.0f ps of setup slack or more, to LVT: %d; setup %.1f ps SS" \
+    $keep [dict size $recovered] [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
+  set restored 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max [expr {$floor_s * 1e12}]] {
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        lappend names [get_full_name $pin]
+      }
+      lappend paths $names
+    }
+    set back [dict create]
+    foreach names $paths {
+      foreach pin_name $names {
+        # ports have no instance
+        if {[string first / $pin_name] < 0} {
+          continue
+        }
+        set inst_name [[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getName]
+        if {[dict exists $recovered $inst_name]} {
+          dict set back $inst_name [dict get $recovered $inst_name]
+        }
+      }
+    }
+    if {[dict size $back] == 0} {
+      break
+    }
+    dict for {inst_name fast} $back {
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$fast] 0]
+      dict unset recovered $inst_name
+      incr restored
+    }
+    note [format "  round %d: %d cells back to SLVT on %d paths under %.1f ps; setup %.1f ps SS" \
+      $round [dict size $back] [llength $paths] [expr {$floor_s * 1e12}] \
+      [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
+  }
+  set after [sta::worst_slack_scene [sta::find_scene slow] max]
+  if {$after < $floor_s} {
+    # not converged: every recovered cell goes back, and the database is as before
+    dict for {inst_name fast} $recovered {
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$fast] 0]
+    }
+    note [format "  setup still %.1f ps after %d rounds: all %d recovered cells back to SLVT; setup %.1f ps SS" \
+      [expr {$after * 1e12}] $max_rounds [dict size $recovered] \
+      [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]]
+    return 0
+  }
+  note [format "  cells kept at LVT: %d, back to SLVT: %d" [dict size $recovered] $restored]
+  return [dict size $recovered]
+}
+
 # Threshold-voltage swaps on short hold paths
 # The top times the block flat, where hold inside a block reads 4 to 6 ps worse than alone,
 # so 6 ps are kept at FF. An SLVT cell on the data part of a path below that goes to its LVT
@@ -364,6 +465,9 @@ if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
   note "gates and registers swapped to SLVT in place: [swap_vt_on_setup_ends 5 $hold_margin]"
   report_slack "after the swaps at the ends, on the route stage's parasitics"
 }
+note "leakage recovery: SLVT cells with setup slack to spare go to LVT in place"
+recover_leakage 25.0 10.0 20
+report_slack "after the leakage recovery, on the route stage's parasitics"
 lassign [report_electrical "before" 55.0] slew_violations capacitance_violations clock_over
 set tie_nets [split_tie_nets 0]
 set port_nets [buffer_ports_beside 0]
