@@ -934,6 +934,22 @@ Threshold voltage
 LVT is the base flavour for the flip-flops, the clock gates and the clock tree.
 SLVT is used only on critical paths and for at most 25% of the cells.
 
+Synthesis and timing repair choose SLVT wherever it is faster, which left
+13% of the routed cells SLVT, most of them on paths with slack to spare. The
+ECO stage swaps cells between the flavours in place, since an LVT cell and
+its SLVT twin share footprint and pins, so no wire moves:
+
+- leakage recovery: an SLVT combinational cell or buffer off the clock
+  network goes to LVT where its output keeps 25 ps of setup slack at SS, and
+  the cells of any path that then falls under 10 ps go back. Leakage and the
+  logic's internal power are the same in every load window, so this lowers
+  the quarter-load ratio as well as the absolute power (runs/009);
+- setup: on a failing path, LVT data cells go to SLVT, and where none is left
+  the endpoint's clock gate (ENA setup 34 ps at SS against 41 ps) and the
+  launching register;
+- hold and clock slew: SLVT cells on hold paths under 6 ps at FF go to LVT,
+  and the drivers of clock pins over 55 ps at TT to SLVT.
+
 Scan
 ====
 

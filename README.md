@@ -117,20 +117,23 @@ the content of its inputs changes:
     make cts            # macro clock buffers, clock tree, setup and hold repair
     make edits          # tie cells beside their readers, port buffers, clock leaf twins
     make route          # global route, repair, detailed route, extraction
-    make eco            # Vt swaps in place (slow clock leaves, short hold paths, setup); check; ECO_REROUTE=1 edits and reroutes
+    make eco            # Vt swaps in place (slow clock leaves, short hold paths, setup, leakage); check; ECO_REROUTE=1 edits and reroutes
     make finish         # fill, final database, netlist, parasitics, GDS
     make views          # LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order
     make signoff        # all of the above, signoff's full run and the own checks
     make depths         # synthesis at node buffer depths 1, 2 and 4
 
-`make signoff` from a clean checkout takes about 4 h 20 min on 8 threads
-(runs/007): about 3 hours to GDS, of which detailed routing is 1 h 38 min
-at up to 40 GB of memory, and an hour for the sign-off run. The electrical
-edits run ahead of routing (runs/006), so a build routes once. `make eco`
-works on the routed database with threshold-voltage swaps in place, which
-need no reroute: the drivers of clock pins over 55 ps at TT go to SLVT,
-SLVT cells on hold paths under 6 ps at FF go to LVT, and where setup is
-missed at SS, LVT cells on the failing paths go to SLVT (runs/007, runs/008).
+`make signoff` from a clean checkout takes about 5 hours on 8 threads
+(runs/008, runs/009): about 4 hours to GDS, of which detailed routing is
+about 2 h 40 min at up to 44 GB of memory, and the sign-off run after it.
+The electrical edits run ahead of routing (runs/006), so a build routes once.
+`make eco` works on the routed database with threshold-voltage swaps in
+place, which need no reroute: the drivers of clock pins over 55 ps at TT go
+to SLVT; SLVT cells on hold paths under 6 ps at FF go to LVT; where setup is
+missed at SS, LVT cells on the failing paths go to SLVT, and where none is
+left, the endpoint's clock gate and the launching register; last, SLVT cells
+with 25 ps of setup slack go back to LVT to recover leakage, with the cells
+of any path that falls under 10 ps restored (runs/007 to runs/009).
 Where a limit is still missed after that, it reports
 it, and its edits and reroute run only with `make eco ECO_REROUTE=1`, since
 the reroute walks the whole die and costs about as long as the first
