@@ -7,8 +7,9 @@ with a core clock of 1.0 GHz. It uses M1 to M7 and leaves M8 and M9 to the
 top, which routes over the block on reserved M7 tracks and brings the supply
 down from M8. The function and the ports are described in *Amethyst-RDH
 Specification* and *Amethyst-RDH Interface*. The outline, pin, track and
-strap figures below are from the routed build of commit 972fb50 with its
-threshold-voltage ECO (runs/007), whose floorplan the current commit keeps.
+strap figures below are from the routed build of release 1.0 (a fresh clone
+of commit 8b0f8e9, ``make signoff``, runs/009); the floorplan is that of
+commit e51ddf5 and has not moved since.
 
 Outline
 =======
@@ -147,18 +148,63 @@ the insertion delay below.
      - SS
      - FF
    * - ``clk`` (20,643 registers)
-     - 372.7 ps (354.3 to 410.1)
-     - 228.2 ps (215.6 to 254.2)
+     - 352.5 ps (314.9 to 381.2)
+     - 214.7 ps (191.6 to 242.6)
    * - ``cfg_clk`` (63 registers)
-     - 124.2 ps (117.3 to 135.8)
-     - 73.9 ps (71.1 to 81.5)
+     - 127.7 ps (123.4 to 132.3)
+     - 75.3 ps (72.7 to 76.7)
+   * - ``clk``, early mean (hold)
+     - 303.6 ps
+     - 186.3 ps
+   * - ``cfg_clk``, early mean (hold)
+     - 109.7 ps
+     - 65.3 ps
 
 The figures are taken from the routed design with its extraction, one corner
 loaded at a time and without the ports' driving cells, as the Liberty models
 see them. ``make views`` writes them to ``build/rdh/views/rdh_SS_latency.txt``
-and ``rdh_FF_latency.txt``; the ones above come from the layout with the
-threshold-voltage ECO (runs/007), and are the same on that layout before the
-ECO, which swapped eight data-path cells and no clock cell.
+and ``rdh_FF_latency.txt``; the ones above come from the release 1.0 build
+(runs/009), after its ECO, whose threshold-voltage swaps touched two clock
+leaf drivers and no other clock cell.
+
+Port timing
+-----------
+
+With these arrivals the plain budgets of ``views/rdh_integration.sdc`` are,
+in ps from the clock edge at the block's clock pin (release 1.0 build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - late (setup, SS)
+     - early (hold, FF)
+   * - ``pe_*`` inputs
+     - input delay at most 802.5
+     - input delay at least 186.3
+   * - ``pe_ready``
+     - output delay 97.5
+     - output delay -186.3
+   * - ``res_*`` outputs
+     - output delay 147.5
+     - output delay -186.3
+   * - ``res_ready``
+     - input delay at most 852.5
+     - input delay at least 186.3
+   * - ``cfg_*`` inputs
+     - input delay at most 1727.7
+     - input delay at least 65.3
+   * - ``cfg_ack``, ``cfg_rdata``
+     - output delay 1472.3
+     - output delay -65.3
+
+Each is the specification's budget (PE 450 ps, result 500 ps, register
+1.6 ns of their clock's period) moved by the mean register arrival above.
+Sign-off timed the block against the same budgets in both modes and at both
+corners, with setup +12.0 ps at SS and hold +3.2 ps at FF as its worst
+(flow's final report of the release build; sign-off's own figures are in
+runs/009).
 
 Resets
 ======
@@ -289,7 +335,7 @@ Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain
 *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan
 input of every flip-flop and opens every clock gate through its test enable,
 and it must be held low in functional operation. Shift runs at 10 ns on both
-clocks (mode ``shift``). In the routed build (runs/007) the ``clk`` chains
+clocks (mode ``shift``). In the routed build of release 1.0 (runs/009) the ``clk`` chains
 hold 1,375 or 1,376 flip-flops and chain 15 holds 63.
 
 The chains are stitched by location after global placement. Each ``clk`` chain
