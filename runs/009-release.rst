@@ -196,3 +196,100 @@ Trial on record 008's routed database, through the finish stage, measured by
 The logic's internal power falls with its leakage, since an LVT cell switches
 less charge than its SLVT twin. The trial meets the limit by 0.3 points, short
 of the 38% aimed at in the closure plan.
+
+Release 1.0 build
+-----------------
+
+A fresh clone of commit 8b0f8e9 in a folder beside the locked limits, with an
+empty build folder and its own home folder, ran ``make signoff`` with 8
+threads from 20:00 to 01:06 (detailed routing about 2 h 20 min, peak about
+41 GB). Stage figures from the flow's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS / FF
+     - other
+   * - clock tree
+     - as record 008 (same inputs)
+     -
+     - 1,146 balance buffers, 16 macro clock buffers
+   * - edits, global route
+     - -61.3 ps before repair, -10.9 ps after
+     - +30.8 / +14.3 ps after repair
+     - 23 leaf nets split; 20 clock pins over 60 ps by the estimate, worst 79.0 ps
+   * - detailed route, extracted
+     - +16.3 ps
+     - +24.2 / +3.1 ps
+     - 0 router violations; 0 slew violations; 15 clock pins over 60 ps, worst 63.5 ps
+   * - ECO
+     - +12.6 ps
+     - +24.2 / +3.1 ps
+     - 2 clock leaf drivers to SLVT (11 pins over 60 ps, 62.4 ps); hold swaps found no cell;
+       leakage recovery kept 12,365 cells at LVT, 2,923 back in five rounds
+   * - final
+     - +12.0 ps
+     - +23.8 / +3.2 ps
+     - 118,388 standard cells
+
+The sign-off run inside ``make signoff`` (``--record``, lock judged) ended::
+
+    FAIL  rebuilt      0 of 3 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 62.43 ps (at most 60), g_bank[0].u_bank/g_queue_slot[0].slot_data[106]$_DFF_P_/CLK; 11 of 20698 pins over
+            fail slew/shift/TT: 62.43 ps (at most 60), g_bank[0].u_bank/g_queue_slot[0].slot_data[106]$_DFF_P_/CLK; 11 of 20698 pins over
+    FAIL  goals        4 of 5 items passed
+            fail die_area_um2/max: 37070 (at most 36967)
+    SIGNOFF FAIL rdh (not signed off): 26 passed; failed: clocks, rebuilt, goals; not applicable: frozen, antenna, levels, faults, record
+
+Passed: lock, size, structure, bench 15/15, design, placement, coverage,
+crossings, equiv, rtl, mutants, lvs, gatesim 22/22, grid, macros, drc (80 of
+400 windows), power, parasitics, electrical 13/13, slack 36/36, corners, ir,
+exceptions, constrained 19/19, sdc 21/21, routing 6/6. Its figures: setup
++12.03 ps (func, SS), hold +3.237 ps (FF) and +23.76 ps (SS), IR drop 0.836%,
+clock skew 62.5 ps, mean clock arrival 355.1 ps at SS, die 192.564 x
+192.510 um.
+
+- ``rebuilt`` compared the committed views of record 007 with the new ones;
+  the build's views were committed afterwards (a3e4757).
+- ``clocks``: the 11 pins are on two leaf nets of bank 0's result queue
+  (slots 0 and 2), BUFx12 drivers (SLVT after the ECO) 12 to 20 um from
+  their registers, routed on M2 and M3. The split rule judged them under its
+  45 ps threshold at global route. Listed in ``signoff/pending`` after three
+  attempts; the worst pin went from 75.0 to 62.43 ps.
+- ``goals``: the floorplan stage sizes the core from the synthesized cell
+  area at 46% utilization. The merge-tree gates added after freeze grew the
+  core from 187.974 x 187.920 um to 188.244 x 188.190 um, and the outline
+  fixed at freeze was not held. Record 008's build had the same die; its
+  sign-off run had not reached the goals check. Listed in
+  ``signoff/pending``; the fix (a fixed die in the floorplan stage) needs a
+  full build.
+- Hold at FF keeps 3.2 ps against the 6 ps aimed at for the top's flat
+  timing: a scan path from bank 0's ``input_tag[4]`` into bank 2's
+  ``input_tag[6]`` (``SI``), with no cell between the registers and 41 ps of
+  clock skew between the two banks' input branches. The route stage's hold
+  repair at 16 ps of margin left it at +14.3 ps by the global-route estimate.
+
+The project's own checks in the same target passed: xprop, floorplan and
+scan, scan shift, and the power windows::
+
+    idle/full                4.5%   limit 15%, ok
+    quarter/full            39.7%   limit 40%, ok
+    spread_quarter/full     59.6%   reported only
+    gated flip-flops        99.8%   20650 of 20698, at least 92%
+    SLVT cells               2.7%   3150 of 118388 standard cells, at most 25%
+
+Power by part, mW (typical corner, the build's SPEF)::
+
+    mW                          idle         quarter  spread_quarter            full
+    clock tree                 1.732           5.417           7.898          11.591
+    clock gates                0.100           0.162           0.196           0.229
+    flip-flops                 0.116           6.365          10.046          18.105
+    logic                      0.167           6.539           9.607          16.605
+    macros                     1.031          11.895          11.895          11.895
+
+The views of the build were copied to ``views/``, its ``runs/signoff.csv``
+and power feed points committed, and the pending rows written (a3e4757,
+47366c9).

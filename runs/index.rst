@@ -199,5 +199,25 @@ FF. A dash means the stage did not reach that figure.
      - 0 router violations
      - quarter/full 40.1% routed (final SPEF); 10 signal slew violations; 15 clock pins over 60 ps (75.0 ps) on one leaf net; sign-off run not finished in this record
      - 008
+   * - closure fix trials on record 008's databases
+     - d71b66d, 8b0f8e9
+     - edits, global route; ECO and finish
+     - -10.9 at global route after repair; +8.1 after the ECO (-6.9 before)
+     - 0
+     - +19.4 SS / +7.1 FF
+     - 0
+     - -
+     - quarter/full 39.7% (40.1% before) after leakage recovery; 23 leaf nets split
+     - 009
+   * - release 1.0 build
+     - 8b0f8e9 (release commit 47366c9)
+     - make signoff from a fresh clone
+     - +12.03 (sign-off)
+     - 0
+     - +23.76 SS / +3.24 FF
+     - 0
+     - 0 router violations; DRC pass
+     - SIGNOFF FAIL: clocks (11 pins, 62.43 ps), goals (die 37,070 um2), rebuilt; quarter/full 39.7%
+     - 009
 
 The bench figures are recorded in record 002 and in the README.
