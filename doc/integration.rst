@@ -8,15 +8,17 @@ top, which routes over the block on reserved M7 tracks and brings the supply
 down from M8. The function and the ports are described in *Amethyst-RDH
 Specification* and *Amethyst-RDH Interface*. The outline, pin, track and
 strap figures below are from the routed build of release 1.0 (a fresh clone
-of commit 8b0f8e9, ``make signoff``, runs/009); the floorplan is that of
-commit e51ddf5 and has not moved since.
+of commit 8b0f8e9, ``make signoff``, runs/009).
 
 Outline
 =======
 
-The block is a rectangle of 192.294 x 192.240 µm with its origin at the
+The block is a rectangle of 192.564 x 192.510 µm with its origin at the
 lower left corner. The core lies 2.160 µm inside each edge, from
-(2.160, 2.160) to (190.134, 190.080) µm.
+(2.160, 2.160) to (190.404, 190.350) µm. This is the release 1.0 build's
+outline; the outline fixed at RTL freeze, 192.294 x 192.240 µm, was not held
+by that build (its floorplan sized the core from the synthesized area, which
+the merge-tree clock gates grew), and a later build is to return to it.
 
 The block is placed in orientation R0, with its origin at an x that is a
 multiple of 0.192 µm and a y that is a multiple of 0.048 µm. The reserved M7
@@ -82,8 +84,9 @@ Reserved M7 tracks
 ==================
 
 The top owns every third M7 track over the whole block, at
-x = 0.016 + 0.192 j µm from the block origin (j = 0 to 1,001, which gives
-1,002 tracks across the outline). These are the kit's M7 tracks
+x = 0.016 + 0.192 j µm from the block origin (j = 0 to 1,002, which gives
+1,003 tracks across the release 1.0 outline; 1,002 on the outline fixed at
+freeze). These are the kit's M7 tracks
 k = 0, 3, 6 and so on at the 0.064 µm pitch. In the layout an obstruction of the track's wire
 width covers each reserved track over the full height of the die, so the
 block's router and fill keep their spacing from it and no block metal lies on
