@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size from the synthesized area at 46% utilization
+# synthesized area, for the utilization of the frozen core
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -24,9 +24,21 @@ foreach inst [$block getInsts] {
 set utilization 0.46
 set site_width 0.054
 set row_height 0.270
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {round($side / $site_width) * $site_width}]
-set core_height [expr {round($side / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze (commit e51ddf5): the synthesized area then, at 46%,
+# gave a core of 187.974 x 187.920 um (3,481 sites by 696 rows) and a die of 192.294 x
+# 192.240 um, which the locked limits hold. Changes after freeze live within it; sizing the
+# core afresh from the area let the merge-tree gates grow the release 1.0 die to 37,070 um2
+# (runs/009). The utilization that the frozen core gives is reported, and a netlist that
+# takes it outside 44 to 48% stops here.
+set core_width [expr {3481 * $site_width}]
+set core_height [expr {696 * $row_height}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: frozen core %.3f x %.3f um, utilization %.1f%% (the area alone asks for %.1f um a side at %.0f%%)" \
+  $core_width $core_height [expr {$start_utilization * 100.0}] \
+  [expr {sqrt(($cell_area + $macro_area) / $utilization)}] [expr {$utilization * 100.0}]]
+if {$start_utilization < 0.44 || $start_utilization > 0.48} {
+  error [format "utilization %.1f%% in the frozen core is outside 44 to 48%%" [expr {$start_utilization * 100.0}]]
+}
 
 # The margin is eight rows (40 sites), which keeps the core origin on the M4 and M5 pin tracks.
 set margin 2.160
