@@ -293,3 +293,12 @@ Power by part, mW (typical corner, the build's SPEF)::
 The views of the build were copied to ``views/``, its ``runs/signoff.csv``
 and power feed points committed, and the pending rows written (a3e4757,
 47366c9).
+
+After the release: the frozen outline
+-------------------------------------
+
+Commit 921b0b4 changes the floorplan stage, which now takes the core as
+the frozen 3,481 sites by 696 rows (187.974 x 187.920 um, die 192.294 x
+192.240 um) and reports the utilization that this gives, stopping outside 44
+to 48%; it gives 46.2%. A fresh clone's ``.ci/run`` passed on it (18 min 7 s), and it has
+not been routed; the next full build starts from it.

@@ -84,8 +84,8 @@ are listed in `signoff/pending`:
 - the outline: the die came out at 37,070 um2 against the 36,967 um2 fixed
   at RTL freeze, since the floorplan still sizes the core from the
   synthesized area and the merge-tree gates added after freeze grew it. The
-  fix (a fixed die in the floorplan stage) needs a full build and was not
-  made.
+  fix, a fixed die in the floorplan stage, is committed after the release
+  (commit 921b0b4) and waits for the next full build.
 
 Quarter-load power, which stood in `signoff/pending` through runs/007 and
 runs/008, now meets its limit at 39.7%, after the ECO's leakage recovery.
@@ -117,9 +117,9 @@ signoff/rdh.toml --only lock,design,bench,coverage,mutants`, synthesis
 through global placement with the flow's own checks in both modes (`make
 ci`), `signoff run --early` on the placed database, and the floorplan and
 scan check. The parts run side by side (`make -j4`), since global placement
-is the longest step; CI's `.ci/run` on a fresh clone took 17 min 19 s on this
-machine (commit bb53da2), and 20 min 46 s with a layout run beside it (commit
-705d89e).
+is the longest step; CI's `.ci/run` on a fresh clone took 18 min 7 s on this
+machine (commit 921b0b4, with a sign-off run beside it) and 17 min 19 s for commit
+bb53da2.
 
 Flow stages, each saving a database under `build/rdh/` and rebuilt only when
 the content of its inputs changes:
@@ -180,9 +180,11 @@ These cover what `signoff` does not judge:
 
 ## Open work
 
-- Outline: fix the die at 192.294 x 192.240 um in the floorplan stage, in
-  place of sizing the core from the synthesized area, and build again (the
-  release 1.0 die is 37,070 um2 against 36,967 um2).
+- Outline: the floorplan stage now fixes the core at the frozen 187.974 x
+  187.920 um (die 192.294 x 192.240 um, commit 921b0b4, utilization 46.2%);
+  a fresh clone's `.ci/run` passed on it (floorplan to global placement and
+  their checks), and it has not been routed. The release 1.0 die is
+  37,070 um2 against 36,967 um2.
 - Clock-pin slew: 11 pins at up to 62.43 ps at TT on two leaf nets of bank
   0's result queue, whose BUFx12 sits 12 to 20 um from its registers and
   whose wires run on M2 and M3. The global router gives leaf nets the
