@@ -14,8 +14,9 @@ Status
 Release 1.0 is **not signed off**. The build's sign-off run ended with
 SIGNOFF FAIL: ``clocks`` and ``goals`` failed on the build, and ``rebuilt``
 failed because the views were committed after it. ``signoff run --release``
-on the same build at the release commit is recorded in runs/009 with its
-verdict. The project's own checks passed.
+on the same build at the release commit gave SIGNOFF FAIL: 28 checks passed,
+``rebuilt`` and ``record`` among them, and ``clocks`` and ``goals`` failed,
+the two misses below (runs/009). The project's own checks passed.
 
 What is signed off by the run
 =============================

@@ -294,6 +294,26 @@ The views of the build were copied to ``views/``, its ``runs/signoff.csv``
 and power feed points committed, and the pending rows written (a3e4757,
 47366c9).
 
+Release run
+-----------
+
+``signoff run signoff/rdh.toml --release`` on the same build, in the clone
+fast-forwarded to the release commit 47366c9 (views, record, feed points and
+pending rows committed; no build input changed), from 01:06 to 02:17::
+
+    PASS  rebuilt      3 of 3 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 62.43 ps (at most 60), g_bank[0].u_bank/g_queue_slot[0].slot_data[106]$_DFF_P_/CLK; 11 of 20698 pins over [open: ...]
+            fail slew/shift/TT: 62.43 ps (at most 60), ... [open: ...]
+    FAIL  goals        4 of 5 items passed
+            fail die_area_um2/max: 37070 (at most 36967) [open: ...]
+    PASS  record       29 of 29 items passed
+    SIGNOFF FAIL rdh (not signed off): 28 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, faults
+
+The release bars allow nothing open, so the two pending misses fail it.
+Every other check passed, with the same figures as the run inside ``make
+signoff``.
+
 After the release: the frozen outline
 -------------------------------------
 

@@ -219,5 +219,15 @@ FF. A dash means the stage did not reach that figure.
      - 0 router violations; DRC pass
      - SIGNOFF FAIL: clocks (11 pins, 62.43 ps), goals (die 37,070 um2), rebuilt; quarter/full 39.7%
      - 009
+   * - release run (--release)
+     - 47366c9, on the build of 8b0f8e9
+     - signoff run --release
+     - +12.03
+     - 0
+     - +23.76 SS / +3.24 FF
+     - 0
+     - DRC pass
+     - SIGNOFF FAIL: 28 passed; clocks and goals failed (both pending)
+     - 009
 
 The bench figures are recorded in record 002 and in the README.

@@ -74,9 +74,10 @@ The design is **not signed off**. The release 1.0 build's `make signoff`
 ended with SIGNOFF FAIL (26 checks passed; failed: `clocks`, `rebuilt`,
 `goals`), and the project's own checks passed (xprop, floorplan and scan,
 scan shift, power windows). `rebuilt` failed only because the views were
-committed after the build (commit a3e4757); the `signoff run --release` on
-the same build with the release commit is recorded in runs/009. Two misses
-are listed in `signoff/pending`:
+committed after the build (commit a3e4757). `signoff run --release` on the
+same build at the release commit gave SIGNOFF FAIL with 28 checks passed
+(`rebuilt` and `record` among them) and two failed, `clocks` and `goals`,
+which are the two misses listed in `signoff/pending` (runs/009):
 
 - clock-pin slew: 11 pins at up to 62.43 ps against 60 ps at TT, on two leaf
   nets of bank 0's result queue routed on M2 and M3, after three attempts
