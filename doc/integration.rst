@@ -7,18 +7,19 @@ with a core clock of 1.0 GHz. It uses M1 to M7 and leaves M8 and M9 to the
 top, which routes over the block on reserved M7 tracks and brings the supply
 down from M8. The function and the ports are described in *Amethyst-RDH
 Specification* and *Amethyst-RDH Interface*. The outline, pin, track and
-strap figures below are from the routed build of release 1.0 (a fresh clone
-of commit 8b0f8e9, ``make signoff``, runs/009).
+strap figures below are from the closure build (a fresh clone of commit
+d31d780, ``make signoff``, runs/010), whose outline is the one fixed at RTL
+freeze.
 
 Outline
 =======
 
-The block is a rectangle of 192.564 x 192.510 µm with its origin at the
+The block is a rectangle of 192.294 x 192.240 µm with its origin at the
 lower left corner. The core lies 2.160 µm inside each edge, from
-(2.160, 2.160) to (190.404, 190.350) µm. This is the release 1.0 build's
-outline; the outline fixed at RTL freeze, 192.294 x 192.240 µm, was not held
-by that build (its floorplan sized the core from the synthesized area, which
-the merge-tree clock gates grew), and a later build is to return to it.
+(2.160, 2.160) to (190.134, 190.080) µm. This is the outline fixed at RTL
+freeze. The release 1.0 build was 192.564 x 192.510 µm, since its floorplan
+sized the core from the synthesized area, which the merge-tree clock gates
+grew; the floorplan stage now fixes the core at the frozen size.
 
 The block is placed in orientation R0, with its origin at an x that is a
 multiple of 0.192 µm and a y that is a multiple of 0.048 µm. The reserved M7
@@ -84,9 +85,8 @@ Reserved M7 tracks
 ==================
 
 The top owns every third M7 track over the whole block, at
-x = 0.016 + 0.192 j µm from the block origin (j = 0 to 1,002, which gives
-1,003 tracks across the release 1.0 outline; 1,002 on the outline fixed at
-freeze). These are the kit's M7 tracks
+x = 0.016 + 0.192 j µm from the block origin (j = 0 to 1,001, which gives
+1,002 tracks across the outline; the release 1.0 outline had 1,003). These are the kit's M7 tracks
 k = 0, 3, 6 and so on at the 0.064 µm pitch. In the layout an obstruction of the track's wire
 width covers each reserved track over the full height of the die, so the
 block's router and fill keep their spacing from it and no block metal lies on
@@ -151,30 +151,30 @@ the insertion delay below.
      - SS
      - FF
    * - ``clk`` (20,643 registers)
-     - 352.5 ps (314.9 to 381.2)
-     - 214.7 ps (191.6 to 242.6)
+     - 351.6 ps (324.9 to 388.7)
+     - 214.6 ps (199.7 to 244.2)
    * - ``cfg_clk`` (63 registers)
-     - 127.7 ps (123.4 to 132.3)
-     - 75.3 ps (72.7 to 76.7)
+     - 128.7 ps (121.9 to 131.2)
+     - 75.8 ps (72.1 to 77.7)
    * - ``clk``, early mean (hold)
-     - 303.6 ps
+     - 302.9 ps
      - 186.3 ps
    * - ``cfg_clk``, early mean (hold)
-     - 109.7 ps
-     - 65.3 ps
+     - 110.2 ps
+     - 65.7 ps
 
 The figures are taken from the routed design with its extraction, one corner
 loaded at a time and without the ports' driving cells, as the Liberty models
 see them. ``make views`` writes them to ``build/rdh/views/rdh_SS_latency.txt``
-and ``rdh_FF_latency.txt``; the ones above come from the release 1.0 build
-(runs/009), after its ECO, whose threshold-voltage swaps touched two clock
-leaf drivers and no other clock cell.
+and ``rdh_FF_latency.txt``; the ones above come from the closure build
+(runs/010), after its ECO, whose threshold-voltage swaps touched no clock
+cell.
 
 Port timing
 -----------
 
 With these arrivals the plain budgets of ``views/rdh_integration.sdc`` are,
-in ps from the clock edge at the block's clock pin (release 1.0 build):
+in ps from the clock edge at the block's clock pin (closure build):
 
 .. list-table::
    :header-rows: 1
@@ -184,30 +184,29 @@ in ps from the clock edge at the block's clock pin (release 1.0 build):
      - late (setup, SS)
      - early (hold, FF)
    * - ``pe_*`` inputs
-     - input delay at most 802.5
+     - input delay at most 801.6
      - input delay at least 186.3
    * - ``pe_ready``
-     - output delay 97.5
+     - output delay 98.4
      - output delay -186.3
    * - ``res_*`` outputs
-     - output delay 147.5
+     - output delay 148.4
      - output delay -186.3
    * - ``res_ready``
-     - input delay at most 852.5
+     - input delay at most 851.6
      - input delay at least 186.3
    * - ``cfg_*`` inputs
-     - input delay at most 1727.7
-     - input delay at least 65.3
+     - input delay at most 1728.7
+     - input delay at least 65.7
    * - ``cfg_ack``, ``cfg_rdata``
-     - output delay 1472.3
-     - output delay -65.3
+     - output delay 1471.3
+     - output delay -65.7
 
 Each is the specification's budget (PE 450 ps, result 500 ps, register
 1.6 ns of their clock's period) moved by the mean register arrival above.
 Sign-off timed the block against the same budgets in both modes and at both
-corners, with setup +12.0 ps at SS and hold +3.2 ps at FF as its worst
-(flow's final report of the release build; sign-off's own figures are in
-runs/009).
+corners, with setup +10.64 ps at SS and hold +4.24 ps at FF as its worst
+(runs/010).
 
 Resets
 ======
@@ -338,7 +337,7 @@ Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain
 *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan
 input of every flip-flop and opens every clock gate through its test enable,
 and it must be held low in functional operation. Shift runs at 10 ns on both
-clocks (mode ``shift``). In the routed build of release 1.0 (runs/009) the ``clk`` chains
+clocks (mode ``shift``). In the closure build (runs/010) the ``clk`` chains
 hold 1,375 or 1,376 flip-flops and chain 15 holds 63.
 
 The chains are stitched by location after global placement. Each ``clk`` chain

@@ -762,11 +762,12 @@ sqrt((14,010 + 2,247) / 0.46) = 187.99 µm. Rounded to whole sites (0.054 µm)
 it gives a core width of 187.974 µm, and rounded to whole rows (0.270 µm) a
 core height of 187.920 µm. The die adds a margin of eight rows (2.160 µm) on
 each side and is 192.294 x 192.240 µm, with an aspect ratio of 1.0003:1.
-The floorplan stage computes the core from the synthesized area, so the
-merge-tree clock gates added after freeze gave the release 1.0 build a core
-of 188.244 x 188.190 µm and a die of 192.564 x 192.510 µm (37,070 µm²),
-which misses the outline fixed here (runs/009); the next build is to fix the
-die at the frozen size.
+The floorplan stage first computed the core from the synthesized area, so
+the merge-tree clock gates added after freeze gave the release 1.0 build a
+core of 188.244 x 188.190 µm and a die of 192.564 x 192.510 µm (37,070 µm²),
+which missed the outline fixed here (runs/009). The stage now fixes the core
+at 3,481 sites by 696 rows, the frozen 187.974 x 187.920 µm, and reports the
+utilization that this gives (46.2% with the gates; runs/010).
 
 Floorplan
 =========

@@ -229,5 +229,25 @@ FF. A dash means the stage did not reach that figure.
      - DRC pass
      - SIGNOFF FAIL: 28 passed; clocks and goals failed (both pending)
      - 009
+   * - edits rounds trial
+     - d31d780
+     - edits on record 009's clock-tree database; global route in a fresh session
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 36 leaf nets split in four rounds; worst clock pin 48.0 ps by the estimate (79.0 before)
+     - 010
+   * - closure build
+     - d31d780 (views and record in f4b7527)
+     - make signoff from a fresh clone
+     - +10.64 (sign-off)
+     - 0
+     - +25.49 SS / +4.24 FF
+     - 0
+     - 0 router violations; DRC pass
+     - 117,923; SIGNOFF FAIL on bookkeeping only: pending rows to remove (clocks, goals), views not yet committed (rebuilt); clock pins 40.97 ps; die 36,966.6 um2; quarter/full 39.8%
+     - 010
 
 The bench figures are recorded in record 002 and in the README.
