@@ -186,3 +186,30 @@ full load than in record 009's build, whose tree was built on a die 0.27 um
 wider and had 13 fewer twin buffers; which of the two made the difference was
 not measured. Quarter/full moved from 39.7% to 39.8%, 0.2 points under the
 limit.
+
+Release run on the closure build
+--------------------------------
+
+``signoff run signoff/rdh.toml --release`` on the same build, in the clone
+fast-forwarded to commit f4b7527 (the build's views, record, power feed
+points and layout picture committed, ``signoff/pending`` emptied; no build
+input changed), from 08:18 to 09:21::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       29 of 29 items passed
+    SIGNOFF PASS rdh: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The other 25 checks passed as in the run inside ``make signoff``: size,
+design, structure, bench 15/15, placement, coverage, crossings, equiv, rtl,
+mutants, grid, gatesim 22/22, macros, drc, parasitics, electrical 13/13,
+slack 36/36, corners, lvs, power, ir, exceptions, constrained 19/19, sdc
+21/21, routing 6/6. The release bars allow nothing open, and none is listed.
+
+The verdict of the ``make signoff`` itself stays SIGNOFF FAIL: a build
+whose layout changes can pass ``rebuilt`` and the pending rows only once its
+own views and record are committed, which is after the build. A later
+``make signoff`` of f4b7527 or a descendant with no build input changed
+would judge the same layout in one piece; it was not run here (about 5 h).

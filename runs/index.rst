@@ -249,5 +249,15 @@ FF. A dash means the stage did not reach that figure.
      - 0 router violations; DRC pass
      - 117,923; SIGNOFF FAIL on bookkeeping only: pending rows to remove (clocks, goals), views not yet committed (rebuilt); clock pins 40.97 ps; die 36,966.6 um2; quarter/full 39.8%
      - 010
+   * - release run (--release)
+     - f4b7527, on the build of d31d780
+     - signoff run --release
+     - +10.64
+     - 0
+     - +25.49 SS / +4.24 FF
+     - 0
+     - DRC pass
+     - SIGNOFF PASS: 30 passed, nothing pending
+     - 010
 
 The bench figures are recorded in record 002 and in the README.

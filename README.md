@@ -48,14 +48,14 @@ limit and the frozen outline, which the closure build above meets.
 | scan shift, 100 MHz | 40% port budgets | setup +5.452 ns SS, hold as in func | sign-off |
 | configuration clock `cfg_clk` | 250 MHz | within the setup and hold figures above | sign-off |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | pass (electrical 13 of 13) | sign-off |
-| clock tree | clock-pin slew within 60 ps at TT | 40.97 ps worst (62.43 ps in runs/009, 75.0 ps in runs/008); mean arrival 355.2 ps SS, skew 59.5 ps | sign-off (clocks 16 of 18; the other two items asked for the pending rows' removal) |
+| clock tree | clock-pin slew within 60 ps at TT | 40.97 ps worst (62.43 ps in runs/009, 75.0 ps in runs/008); mean arrival 355.2 ps SS, skew 59.5 ps | sign-off (clocks 16 of 18, the other two asking for the pending rows' removal; 16 of 16 in the release run, runs/010) |
 | DRC, LVS | no error beyond a stock block's | pass; DRC on 80 of 400 windows, LVS traced to cell pins | sign-off |
 | routing | M2 to M6 for signals, reserved M7 tracks free | pass; 0 router violations, global route without overflow | sign-off (routing 6 of 6); flow |
 | port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | sign-off |
 | same-tag throughput | 16 flits per cycle | 16.0 | sign-off (bench) |
 | spread throughput | at least 4 flits per cycle | 4.00 (3.65 with the trees in phase, 1.66 at random) | sign-off (bench) |
 | latency without contention | at most 11 cycles | 9 | sign-off (bench) |
-| outline | die fixed at RTL freeze, 36,966 to 36,967 um2 (192.294 x 192.240 um) | 36,966.6 um2 (192.294 x 192.240 um; 37,070 um2 in runs/009) | sign-off (goals 5 of 6; the other item asked for the pending row's removal) |
+| outline | die fixed at RTL freeze, 36,966 to 36,967 um2 (192.294 x 192.240 um) | 36,966.6 um2 (192.294 x 192.240 um; 37,070 um2 in runs/009) | sign-off (goals 5 of 6, the other asking for the pending row's removal; 5 of 5 in the release run, runs/010) |
 | starting utilization | 46% | 46.2% (the frozen core over the synthesized area with the merge-tree gates) | floorplan stage report |
 | SLVT share | at most 25% of cells | 3.0% (3,581 of 117,923 standard cells) | power script |
 | flip-flops behind clock gates | at least 92% | 99.8% (20,650 of 20,698) | power script |
@@ -92,8 +92,11 @@ on three bookkeeping items, none a miss of the design (runs/010):
 - `rebuilt` compared the release 1.0 views in `views/` with the new ones; the
   new views are committed (commit f4b7527).
 
-A `signoff run --release` on the same build at commit f4b7527 judges those
-three again; its verdict is recorded in runs/010 when it has finished.
+`signoff run --release` on the same build at commit f4b7527 (no build input
+changed) gave **SIGNOFF PASS** with 30 checks passed and nothing pending
+(08:18 to 09:21, runs/010): the design is signed off on that build. A
+`make signoff` in one piece of f4b7527 or a descendant with no build input
+changed has not been run.
 
 **RTL freeze** is declared at commit e51ddf5. The synthesized standard-cell
 area is 14,010 um2 at node depth 2, the macros add 2,247 um2, and the 46%
