@@ -259,5 +259,25 @@ FF. A dash means the stage did not reach that figure.
      - DRC pass
      - SIGNOFF PASS: 30 passed, nothing pending
      - 010
+   * - DRC draws (--seed 11 to 14)
+     - f4b7527, on the build of d31d780
+     - signoff run --only drc, four seeds
+     - -
+     - -
+     - -
+     - -
+     - pass in each draw, 0 violations
+     - 245 distinct windows of 400 in five draws
+     - 010
+   * - power by part
+     - 1f0aa45, on the build of d31d780
+     - power check's dumps, routed with SPEF
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 117,923; 18,317 hold buffers (11,526 on scan links, 4,554 on PE inputs); clock tree 11.9 of 46.6 mW at full
+     - 011
 
 The bench figures are recorded in record 002 and in the README.

@@ -344,7 +344,6 @@ def parse_power_log(log, path):
 
 def categorize(path, instances, cells, tree):
     parts = {name: [0.0, 0.0, 0.0] for name in ["clock tree", "clock gates", "flip-flops", "logic", "macros"]}
-    units = {}
     seen = 0
     names = {name.replace("\\", "").strip(): name for name in instances}
     for line in path.read_text().splitlines():
@@ -369,15 +368,9 @@ def categorize(path, instances, cells, tree):
             part = "logic"
         for index in range(3):
             parts[part][index] += float(fields[2 + index])
-
-        # unit: the kept hierarchy level in the instance name, without indices
-        if part != "macros":
-            plain = fields[0].replace("\\", "")
-            unit = re.sub(r"\[\d+\]", "", plain.split("/")[0]) if "/" in plain else "rdh"
-            units[unit] = units.get(unit, 0.0) + float(fields[5])
     if seen != len(instances):
         raise CheckError(f"{path}: {seen} instances reported, netlist has {len(instances)}")
-    return parts, units
+    return parts
 
 
 def last_time_stamp(vcd):
@@ -659,16 +652,20 @@ def evaluate(args, design, estimate, windows, shares, results, instances, cells,
     breakdown = {window: categorize(vcds[window].with_suffix(".instances.tsv"), instances, cells, tree)
                  for window in WINDOWS}
     for part in ["clock tree", "clock gates", "flip-flops", "logic", "macros"]:
-        lines.append(f"{part:<16}" + "".join(f"{sum(breakdown[window][0][part]) * 1e3:>16.3f}" for window in WINDOWS))
+        lines.append(f"{part:<16}" + "".join(f"{sum(breakdown[window][part]) * 1e3:>16.3f}" for window in WINDOWS))
     lines.append(f"clock tree: {len(tree)} buffers and inverters that drive only clock pins")
 
-    # standard cells by unit
+    # standard cells by part of the design, clock buffers under the unit that they clock
+    import power_parts
+    try:
+        design = power_parts.Design(vcds["full"].parent / "netlist.v", cells)
+        parts = power_parts.classify(design, tree)
+        windows = {window: power_parts.read_window(vcds[window].with_suffix(".instances.tsv"), design, parts)
+                   for window in WINDOWS}
+    except (power_parts.PartsError, power_parts.power_windows.CheckError) as error:
+        raise CheckError(f"power by part: {error}")
     lines.append("")
-    lines.append(f"{'unit, mW':<36}" + "".join(f"{window:>16}" for window in WINDOWS))
-    units = sorted(breakdown["full"][1], key=lambda unit: -breakdown["full"][1][unit])
-    for unit in units:
-        lines.append(f"{unit:<36}" + "".join(f"{breakdown[window][1].get(unit, 0.0) * 1e3:>16.3f}"
-                                             for window in WINDOWS))
+    lines.append(power_parts.table(design, parts, windows))
     return failures, "\n".join(lines)
 
 

@@ -38,6 +38,14 @@ if {$step eq "netlist"} {
       }
     }
   }
+  # Before the finish stage, a net can share a cell's name (scan enable and tie cells), which
+  # the simulator refuses. Such nets are renamed here, in this session only.
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]net
+    }
+  }
   write_verilog -remove_cells $physical $out/netlist.v
   puts "removed masters: [llength $physical]"
   exit
