@@ -213,3 +213,24 @@ whose layout changes can pass ``rebuilt`` and the pending rows only once its
 own views and record are committed, which is after the build. A later
 ``make signoff`` of f4b7527 or a descendant with no build input changed
 would judge the same layout in one piece; it was not run here (about 5 h).
+
+DRC on further windows
+----------------------
+
+Sign-off's DRC runs the deck on 80 of the die's 400 windows, drawn by a
+seed. On the closure build, ``signoff run signoff/rdh.toml --only drc
+--seed S`` ran with seeds 11, 12, 13 and 14 (each ``-j 3`` with its own
+``--out``, 13 minutes side by side). ``scripts/drc_windows.py``
+places each run's windows on the 20 x 20 grid::
+
+    rdh: pass, 0 violations, 80 windows, 80 not in an earlier draw
+    drc_seed11: pass, 0 violations, 80 windows, 56 not in an earlier draw
+    drc_seed12: pass, 0 violations, 80 windows, 46 not in an earlier draw
+    drc_seed13: pass, 0 violations, 80 windows, 35 not in an earlier draw
+    drc_seed14: pass, 0 violations, 80 windows, 28 not in an earlier draw
+    245 distinct windows of 400 in 5 draws
+
+The first line is the run inside ``make signoff`` (its own seed). Each draw
+passed with no violation beyond the 14 rules that stock blocks break too
+(28,228 to 28,808 such markers a draw, not judged). 155 windows were in none
+of the five draws.
