@@ -135,9 +135,18 @@ early: $(BUILD)/global_place.odb
 fpcheck: $(BUILD)/global_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/global_place.odb --chains $(BUILD)/scan_chains.txt
 
-# layout picture for the README, generated from the final design
+# pictures for the README and the integration notes, generated from the final design: the
+# layout by threshold voltage, placement density before fill and global-route congestion
 image: $(BUILD)/6_final.odb
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/6_final.def doc/images/rdh_layout.png $(PLATFORM_DIR) 560
+	mkdir -p $(BUILD)/heatmaps
+	for map in density congestion; do \
+		QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) HEATMAP=$$map HEATMAP_OUT=$(BUILD)/heatmaps $(OPENROAD) -gui -no_init \
+			-threads $(THREADS) scripts/heatmaps.tcl > $(BUILD)/logs/heatmap_$$map.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/logs/heatmap_$$map.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/heatmap_image.py $(BUILD)/heatmaps/density.csv doc/images/rdh_density.png 360 40,55,70,85
+	$(PYTHON_EXE) scripts/heatmap_image.py $(BUILD)/heatmaps/congestion.csv doc/images/rdh_congestion.png 360 50,70,85,100
 
 # full sign-off from a clean checkout: every stage to GDS, the views, signoff's own run and the project's checks;
 # every check runs, and the target fails unless the verdict is PASS and every own check passed.

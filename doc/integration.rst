@@ -97,6 +97,29 @@ the M7 spacing of 0.032 µm on each side, and the same around each supply pin.
 The rest of M7 is obstructed, so the top can route on M7 over the block only on
 the reserved tracks. The block has no metal on M8 or M9.
 
+Density and congestion
+----------------------
+
+The pictures show where the block is full, which matters for the top's
+routing over it and for any later change. They are from the closure build and
+are made by ``make image``: placement density of the routed design before
+filler cells on a 4 µm grid, and the congestion of the route stage's global
+route after repair, gcell by gcell, against the capacity that remains after
+the stage's layer adjustments.
+
+.. image:: images/rdh_density.png
+   :width: 45%
+
+.. image:: images/rdh_congestion.png
+   :width: 45%
+
+Density bands are under 40%, 40 to 55%, 55 to 70%, 70 to 85% and above 85%
+(blue, light blue, green, yellow, orange); the macros count as full. Congestion
+bands are under 50%, 50 to 70%, 70 to 85%, 85 to 100% and full. 10% of the
+density grid is above 85%, and 8.7% of the gcells are above 85% of their
+capacity and 1.2% full, mostly over the macro columns, where M4 to M6 pass
+over the macros. The global route has no overflow.
+
 Supply
 ======
 
