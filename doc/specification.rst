@@ -671,103 +671,86 @@ D = 4.
 Cells and area
 --------------
 
-At D = 2 synthesis is expected to give about 55,000 cells: 20,900 flip-flops,
-about 260 clock gates and about 34,000 other cells (the 80 lane adders, the
-selects and the control). Hold buffers (about 800 per 2,900 flip-flops on this
-kit), hold cells at the macro pins, and clock and repair buffers add about
-8,000, so about 63,000 cells are placed. D = 1 gives about 57,000 placed cells
-and D = 4 about 75,000. D is set within 1 to 4 after the first synthesis to
-come nearest to 50,000 placed cells. If even D = 1 is far off, the planned size
-is corrected rather than the function cut.
+The size plan is set by synthesis of the frozen RTL at D = 2 (runs/001): about
+90,000 cells, of which 20,700 are flip-flops, 316 are clock gates and the rest
+the lane adders, the selects and the control. The kit's flip-flop has only an
+inverted output, which adds an inverter beside most flip-flops (about 11,000
+cells), and the adders are mapped without the kit's adder cells for speed.
+D = 2 is the smallest depth at which a node merges (see Node rule); D = 1 gives
+79,876 cells and D = 4 gives 115,188, so no depth comes near the 50,000 placed
+cells of the first plan, and the planned size was corrected rather than the
+function cut. The locked planning figure is 100,000 synthesized cells.
 
-The synthesized cell area is estimated at about 8,800 µm² (20,900 flip-flops of
-0.29 µm², 260 clock gates of 0.26 µm² and 34,000 cells averaging 0.08 µm²).
-The eight macros are 8.36 x 33.6 µm, 2,247 µm² together. The core is
-planned square, and the aspect ratio of the outline must stay within 1.2:1.
-Its size is set by a starting utilization of 46%, counting the synthesized
-cell area and the macro area over the core area::
+The core is square and sized from the synthesized cell area and the macro area
+at a starting utilization of 46%::
 
-   core side = sqrt((synthesized cell area + 2,247 um2) / 0.46)
-
-With the estimate this gives sqrt((8,800 + 2,247) / 0.46) = 155 µm, the
-planning figure. Scan replacement adds about 0.07 µm² to each flip-flop and the
-placed buffers about 500 µm², which brings the placed utilization to about 54%.
-
-The outline is set from the synthesis of the frozen RTL (commit e51ddf5) and
-does not move afterwards. The table compares the planning estimates with the
-figures of the design as built, each with the run it comes from.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 20 20 26
-
-   * - Figure
-     - Planning estimate
-     - Built
-     - Run
-   * - D
-     - 2
-     - 2
-     - ``make depths``, commit 473b8be
-   * - synthesized cells
-     - 55,000
-     - 89,921
-     - ``make depths``, commit 473b8be
-   * - flip-flops
-     - 20,900
-     - 20,698
-     - ``make place``, commit e51ddf5
-   * - clock gates
-     - 260
-     - 316 (312 leaf gates and 4 tree gates)
-     - ``make place``, commit e51ddf5, for the leaf gates
-   * - synthesized cell area
-     - 8,800 µm²
-     - 14,010 µm²
-     - ``make floorplan``, commit e51ddf5
-   * - core
-     - 155 x 155 µm
-     - 187.974 x 187.920 µm
-     - ``make floorplan``, commit e51ddf5
-   * - utilization at the floorplan
-     - 46%
-     - 46.0%
-     - ``make floorplan``, commit e51ddf5
-   * - placed cells
-     - 63,000
-     - 93,432
-     - ``make place``, commit e51ddf5
-   * - placed utilization
-     - 54%
-     - 49.6%
-     - ``make place``, commit 473b8be, on its smaller outline
-   * - SLVT share of placed cells
-     - at most 25%
-     - 14.8%
-     - ``make place``, commit e51ddf5
-
-D = 2 is the smallest depth at which a node merges (see Node rule). The first
-synthesis gives 79,876 cells at D = 1, 89,921 at D = 2 and 115,188 at D = 4,
-so no depth comes near 50,000 placed cells, and the planned size was corrected
-rather than the function cut. The estimate left out an inverter beside most
-flip-flops (about 11,000 cells), because the kit's flip-flop has only an
-inverted output, and the adders are mapped without the kit's adder cells for
-speed.
+   core side = sqrt((synthesized cell area + macro area) / 0.46)
 
 The synthesized cell area is the sum of the standard-cell outlines that the
 floorplan counts, 14,010 µm² for the frozen RTL. The area in the synthesis
 report is not used, because it includes the macros' Liberty area of
-2,201 µm². The core side is therefore
-sqrt((14,010 + 2,247) / 0.46) = 187.99 µm. Rounded to whole sites (0.054 µm)
-it gives a core width of 187.974 µm, and rounded to whole rows (0.270 µm) a
-core height of 187.920 µm. The die adds a margin of eight rows (2.160 µm) on
-each side and is 192.294 x 192.240 µm, with an aspect ratio of 1.0003:1.
-The floorplan stage first computed the core from the synthesized area, so
-the merge-tree clock gates added after freeze gave the release 1.0 build a
-core of 188.244 x 188.190 µm and a die of 192.564 x 192.510 µm (37,070 µm²),
-which missed the outline fixed here (runs/009). The stage now fixes the core
-at 3,481 sites by 696 rows, the frozen 187.974 x 187.920 µm, and reports the
-utilization that this gives (46.2% with the gates; runs/010).
+2,201 µm². The eight macros are 8.36 x 33.6 µm, 2,247 µm² together. The core
+side is therefore sqrt((14,010 + 2,247) / 0.46) = 187.99 µm. Rounded to whole
+sites (0.054 µm) it gives a core width of 187.974 µm, and rounded to whole rows
+(0.270 µm) a core height of 187.920 µm. The die adds a margin of eight rows
+(2.160 µm) on each side and is 192.294 x 192.240 µm, with an aspect ratio of
+1.0003:1. The outline is fixed at RTL freeze (commit e51ddf5) and does not move
+afterwards. The floorplan stage first computed the core from the synthesized
+area, so the merge-tree clock gates added after freeze gave the release 1.0
+build a core of 188.244 x 188.190 µm and a die of 192.564 x 192.510 µm
+(37,070 µm²), which missed the outline (runs/009). The stage now fixes the core
+at 3,481 sites by 696 rows and reports the utilization that this gives (46.2%
+with the gates; runs/010).
+
+Scan replacement, the clock tree, hold repair and the repair of slew and setup
+add cells after synthesis. The table gives the built figures of the closure
+build (runs/010), which is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Built
+     - Run
+   * - synthesized cells
+     - 89,921
+     - ``make depths``, commit 473b8be (runs/001)
+   * - synthesized cell area
+     - 14,010 µm²
+     - ``make floorplan``, commit e51ddf5
+   * - utilization at the floorplan
+     - 46.2%
+     - ``make floorplan``, closure build (runs/010)
+   * - placed cells, final
+     - 117,923
+     - closure build, sign-off figure ``placed_cells`` (runs/010)
+   * - flip-flops
+     - 20,698
+     - closure build
+   * - clock gates
+     - 316 (312 leaf gates and 4 tree gates)
+     - closure build
+   * - clock tree, balance and macro clock buffers
+     - 3,073, 1,105 and 16
+     - closure build
+   * - hold buffers
+     - 18,317 (11,526 on scan links, 4,554 on PE inputs)
+     - closure build, ``scripts/power_parts.py`` (runs/011)
+   * - standard-cell area, final
+     - 18,176 µm²
+     - closure build, sign-off figure ``cell_area_um2``
+   * - utilization, final
+     - 57.8%
+     - closure build, cell and macro area over the core area
+   * - SLVT share of placed cells
+     - 3.0% (at most 25%)
+     - closure build, power check (runs/010)
+
+The first plan estimated 55,000 synthesized and 63,000 placed cells and
+8,800 µm² of synthesized cell area, which gave a 155 µm core. It left out the
+inverters beside the flip-flops and the hold buffers of a design whose every
+input needs hold delay, and is kept here only as the origin of the 46% figure.
 
 Floorplan
 =========
