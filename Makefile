@@ -165,11 +165,12 @@ signoff: $(BUILD)/6_final.gds views
 
 own-checks: xprop final-fpcheck scan-shift power-windows
 
+# the clock-tree stage stitches the chains again by clock leaf and lists them anew
 final-fpcheck: $(BUILD)/6_final.odb
-	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains_cts.txt
 
 scan-shift: $(BUILD)/6_final.odb
-	python3 scripts/scan_shift.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.txt
+	python3 scripts/scan_shift.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains_cts.txt
 
 power-windows: $(BUILD)/6_final.odb
 	python3 scripts/power_windows.py --odb $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef

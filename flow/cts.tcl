@@ -58,10 +58,20 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/rdh_func.sdc
 
-# clock pin slew
-# A few registers on the trunks sit far from their buffer and exceed the kit's clock slew
-# limit of 60 ps at TT. Each gets a buffer halfway along its wire where the estimate is over
-# 50 ps; the route stage splits the leaves that its own estimate still finds slow.
+# clock buffers sized to their load
+# The tree builder uses BUFx12 throughout, and most of them drive 7 to 25 fF, where a BUFx12
+# spends 2.7 times the internal energy of a BUFx4f for each edge. Every tree buffer starts at
+# BUFx4f and steps up a size wherever a pin that it drives has a slew over 30 ps at TT. The
+# estimate takes every clock wire on M3, since leaf nets route on M2 and M3.
+proc driven_pins_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] \
+                 -filter "direction == input"] {
+    set worst [expr {max($worst, [clock_slew $pin])}]
+  }
+  return $worst
+}
+
 proc clock_slew {pin} {
   set vertex [lindex [$pin vertices] 0]
   set typical [list [sta::find_scene typical]]
@@ -69,6 +79,40 @@ proc clock_slew {pin} {
     [$vertex slew_scenes_string fall $typical max 0 1]]
 }
 
+set clock_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_buffers [get_cells -filter "ref_name == BUFx12_ASAP7_75t_L" clkbuf_*]
+foreach inst $tree_buffers {
+  replace_cell $inst [lindex $clock_sizes 0]
+}
+set_wire_rc -clock -layer M3
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set steps {}
+  foreach inst $tree_buffers {
+    if {[driven_pins_slew $inst] > 30.0} {
+      lappend steps $inst
+    }
+  }
+  foreach inst $steps {
+    set size [lsearch $clock_sizes [get_property $inst ref_name]]
+    replace_cell $inst [lindex $clock_sizes [expr {min($size + 1, [llength $clock_sizes] - 1)}]]
+  }
+  puts "clock buffer sizing round $round: [llength $steps] buffers stepped up"
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set counts [dict create]
+foreach inst $tree_buffers {
+  dict incr counts [get_property $inst ref_name]
+}
+puts "clock buffer sizes: $counts"
+detailed_placement
+estimate_parasitics -placement
+
+# clock pin slew
+# A few registers on the trunks sit far from their buffer and exceed the kit's clock slew
+# limit of 60 ps at TT. Each gets a buffer halfway along its wire where the estimate is over
+# 50 ps; the route stage splits the leaves that its own estimate still finds slow.
 set slew_buffers 0
 foreach pin [all_registers -clock_pins] {
   if {[clock_slew $pin] > 50.0} {
@@ -181,13 +225,41 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   }
 }
 set gated [llength $branches]
+# The two-flop synchronizers stay where the trunk clocks them, ahead of the gated branches.
+# Their first stage takes an asynchronous input and their outputs change rarely, so hold
+# repair on the few paths that they launch is cheaper than the seven balance buffers that
+# each of them took, running in every cycle (runs/011).
+set synchronizer_pattern {sync\w*\.(stage1|q)(\[|\$)}
+set synchronizers 0
 foreach pin [dict keys $registers] {
+  if {[regexp $synchronizer_pattern [get_full_name $pin]]} {
+    incr synchronizers
+    continue
+  }
   lappend branches [list $pin [list $pin] {}]
+}
+puts "synchronizer flops left out of the balance: $synchronizers"
+
+# Macro clocks lead the registers. A macro needs 50 ps of hold on its inputs, which had
+# over 330 ps of setup slack at SS, and its read data had the least setup slack of its
+# paths (runs/011). Balanced level with the registers, the write clock of bank 0's upper
+# macro came 44 ps after the register on its write data and left 4.2 ps of hold at FF.
+set macro_lead 40.0
+proc branch_lead {sinks} {
+  foreach pin $sinks {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_128x64"} {
+      return 0.0
+    }
+  }
+  return $::macro_lead
 }
 
 set targets [dict create]
 foreach branch [lrange $branches 0 [expr {$gated - 1}]] {
   lassign $branch input sinks
+  if {[branch_lead $sinks] > 0.0} {
+    continue
+  }
   set clock [get_name [get_property $input clocks]]
   set mean [mean_arrival $sinks]
   if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} {
@@ -216,7 +288,7 @@ for {set round 0} {$round < 12} {incr round} {
     if {![dict exists $targets $clock]} {
       continue
     }
-    set gap [expr {[dict get $targets $clock] - [mean_arrival $sinks]}]
+    set gap [expr {[dict get $targets $clock] - [branch_lead $sinks] - [mean_arrival $sinks]}]
     if {$gap > 10.0} {
       lappend early $branch
       lappend counts [expr {max(1, int(round($gap / 25.0)))}]
@@ -262,6 +334,10 @@ puts "clock balance: [llength $branches] branches, $balance_buffers buffers in $
 detailed_placement
 estimate_parasitics -placement
 read_sdc constraints/rdh_func.sdc
+
+# scan chains by clock leaf
+source scripts/scan_restitch.tcl
+estimate_parasitics -placement
 
 # timing repair at both corners
 # The delay cells (HB*) are barred with the other weak cells but are freed for hold repair:

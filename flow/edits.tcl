@@ -58,7 +58,7 @@ detailed_placement
 # the release 1.0 build (runs/009) the route stage's global route read two bank 0 result
 # queue leaf nets at 79.0 and 75.8 ps that had read under 45 ps here before the edits,
 # and they reached 62.4 ps extracted. So the leaves are judged again on a global route of
-# the edited design, as the route stage will see it, and split again, for up to three
+# the edited design, as the route stage will see it, and split again, for up to five
 # more rounds.
 set rounds 0
 while 1 {
@@ -66,11 +66,11 @@ while 1 {
   estimate_parasitics -global_routing
   incr rounds
   report_electrical "global route, after round $rounds of the edits" $clock_leaf_threshold
-  set slow_leaves [split_clock_leaves $clock_leaf_threshold [expr {$rounds < 4}]]
+  set slow_leaves [split_clock_leaves $clock_leaf_threshold [expr {$rounds < 6}]]
   if {$slow_leaves == 0} {
     break
   }
-  if {$rounds == 4} {
+  if {$rounds == 6} {
     note "$slow_leaves clock leaf nets still have a pin over $clock_leaf_threshold ps after $rounds rounds"
     break
   }

@@ -207,3 +207,132 @@ about 2.7 mW.
 Order of work: hold buffers on scan links (cells), clock buffers sized to
 their load (clock power at every load), then the parts that do not follow the
 load (balance buffers ahead of the gates, the bank clock above its gates).
+
+Clock-tree stage trials
+-----------------------
+
+The changes below were made to the clock-tree stage one after another and
+judged on its database, from the closure build's placement, with parasitics
+estimated from placement (``scripts/power_windows.py --odb`` on ``4_cts.odb``,
+typical corner, the same windows, 8 threads).
+
+Scan chains by leaf. The chains are stitched again once the tree is built
+(``scripts/scan_restitch.tcl``). Each chain keeps its flip-flops, its ends and
+its course through the die, but takes the flip-flops of one clock leaf in a
+run. Links between leaves fell from 15,522 to 3,403. Within each run of six
+leaves along the course, the later clocked leaf goes first, so that most links
+between leaves launch late and capture early; that took the scan-link hold
+buffers from 1,129 to 966.
+
+Clock buffers sized to their load. Every tree buffer starts at BUFx4f and
+steps up a size (BUFx6f, BUFx8, BUFx12) wherever a pin that it drives has a
+slew over 30 ps at TT, with the clock wires estimated on M3. 2,838 buffers
+stayed at BUFx4f, 89 became BUFx6f, 19 BUFx8 and 127 BUFx12.
+
+Balance. The 42 flip-flops of the two-flop synchronizers are left out of the
+balance. Each had been a branch of its own, ahead of the gated branches, and
+took about seven BUFx2 running in every cycle (226 on the 32 port-enable
+synchronizer flops alone). The macros' clock branches are balanced to 40 ps
+ahead of the registers. A macro needs 50 ps of hold on its inputs; at sign-off
+of the closure build its inputs had at least 338 ps of setup slack at SS, and
+its read data had the least setup slack of its paths (33.1 ps). Bank 0's upper
+macro's write clock came 44 ps after the register on its write data, which
+left the 4.2 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Clock-tree database
+     - Closure build
+     - Chains by leaf
+     - and sized buffers
+     - and the balance
+   * - standard cells
+     - 113,555
+     - 106,026
+     - 105,813
+     - 105,025
+   * - hold buffers (scan links, PE inputs)
+     - 14,344 (8,582, 4,519)
+     - 6,815 (1,108, 4,520)
+     - 6,496 (1,129, 4,516)
+     - 6,013 (967, 4,516)
+   * - balance buffers (ahead of a gate)
+     - 1,105 (339)
+     - 1,105 (339)
+     - 1,210 (339)
+     - 895 (61)
+   * - idle, mW
+     - 2.054
+     - 2.051
+     - 1.607
+     - 1.260
+   * - quarter, mW
+     - 17.993
+     - 18.033
+     - 16.177
+     - 15.813
+   * - full, mW
+     - 45.226
+     - 45.354
+     - 41.098
+     - 40.729
+   * - quarter/full
+     - 39.8%
+     - 39.8%
+     - 39.4%
+     - 38.8%
+   * - clock tree below the gates, full, mW
+     - 8.452
+     - 8.452
+     - 4.594
+     - 4.594
+   * - setup SS / hold FF, ps
+     - -28.8 / -3.1
+     - -49.2 / +9.3
+     - -32.1 / +9.8
+     - -37.4 / +9.5
+
+The chains by leaf remove 7,500 hold buffers but no power: the scan link of a
+flip-flop now loads its output directly, and the flip-flops' switching power
+rose by as much as the buffers took (18.13 to 18.59 mW at full). The sized
+buffers save 4.1 mW at full load and 1.8 mW at quarter load. The balance
+changes save 0.35 mW in every window, which is what lowers the ratio. The
+setup misses at this stage are the crossings between the core and the
+register clock, which the route stage repairs, as in the closure build.
+
+The two figures left after the balance, 4,516 hold buffers on the PE inputs
+(1.52 mW at full) and the banks, result port and crossbar, are the ones that
+the findings above give no flow change for.
+
+Route stage, global route, with the chains by leaf and the sized buffers
+(``ROUTE_STOP=grt``, 6 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Global route
+     - Closure build (runs/010)
+     - Chains by leaf, sized buffers
+   * - setup SS before / after repair, ps
+     - -52.2 / +5.8
+     - -83.4 / +12.2
+   * - hold SS / FF after repair, ps
+     - +32.0 / +13.9
+     - +26.9 / +12.5
+   * - hold buffers inserted
+     - 3,830
+     - 448
+   * - clock pins at TT, worst
+     - 51.5 ps
+     - 43.5 ps, none over 50 ps
+
+The edits stage's leaf splits did not settle within four rounds on the sized
+tree (ten pins over 45 ps, worst 63.8 ps by its last global route), although
+the route stage's own global route read none over 50 ps; the stage now has
+six rounds. A trial that gave a slow leaf back its BUFx12 before splitting it
+read worse after its first round (61 pins over 45 ps, worst 82.8 ps, against
+15 and 62.9 ps with splits alone), since the wider buffer moved its
+neighbours in legalization, and was dropped.
