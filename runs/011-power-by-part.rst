@@ -336,3 +336,9 @@ six rounds. A trial that gave a slow leaf back its BUFx12 before splitting it
 read worse after its first round (61 pins over 45 ps, worst 82.8 ps, against
 15 and 62.9 ps with splits alone), since the wider buffer moved its
 neighbours in legalization, and was dropped.
+
+Cell power recovery. ``repair_timing -recover_power 100`` on the clock-tree
+database with all the changes above resized about 200 cells before it stopped
+making progress and took the standard-cell area from 18,935 to 18,927 µm²
+(0.04%). The repairs had left few cells larger than their paths need, so this
+gives no measurable power and is not in the flow. Its power was not measured.

@@ -279,5 +279,25 @@ FF. A dash means the stage did not reach that figure.
      - -
      - 117,923; 18,317 hold buffers (11,526 on scan links, 4,554 on PE inputs); clock tree 11.9 of 46.6 mW at full
      - 011
+   * - clock-tree trials
+     - d29e318 and the steps before it, from the closure build's placement
+     - clock tree, power from placement parasitics
+     - -37.4 (crossings, repaired at route)
+     - -78.1
+     - +17.4 SS / +9.5 FF
+     - -
+     - -
+     - 105,025; full 40.73 mW, quarter 15.81 mW (38.8%), idle 1.26 mW; 6,013 hold buffers
+     - 011
+   * - global route trial (chains by leaf, sized buffers)
+     - between 23a0e53 and d29e318
+     - ROUTE_STOP=grt
+     - +12.2 after repair
+     - 0
+     - +26.9 SS / +12.5 FF
+     - 0
+     - -
+     - clock pins worst 43.5 ps by the estimate; 448 hold buffers at route (3,830 in the closure build)
+     - 011
 
 The bench figures are recorded in record 002 and in the README.

@@ -139,12 +139,13 @@ the content of its inputs changes:
     make floorplan      # core, pins, macros, reserved M7 tracks, power grid
     make global_place   # scan flops, global placement, chain stitching
     make place          # repair and detailed placement, reports, picture
-    make cts            # macro clock buffers, clock tree, setup and hold repair
-    make edits          # tie cells beside their readers, port buffers, clock leaf twins (leaves judged again, up to four rounds)
+    make cts            # macro clock buffers, clock tree, buffers sized to load, balance, chains by leaf, setup and hold repair
+    make edits          # tie cells beside their readers, port buffers, clock leaf twins (leaves judged again, up to six rounds)
     make route          # global route, repair, detailed route, extraction
     make eco            # Vt swaps in place (slow clock leaves, short hold paths, setup, leakage); check; ECO_REROUTE=1 edits and reroutes
     make finish         # fill, final database, netlist, parasitics, GDS
     make views          # LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order
+    make image          # layout, placement density and congestion pictures in doc/images
     make signoff        # all of the above, signoff's full run and the own checks
     make depths         # synthesis at node buffer depths 1, 2 and 4
 
@@ -180,6 +181,14 @@ These cover what `signoff` does not judge:
 | a merge tree's clock gate opens whenever a node gate below it does, over every register state (yosys sat) | `make gates` | the RTL without a node's `prio_b` term (also without `buf_valid` or `out_valid`) |
 | LEF abstract: reserved M7 tracks and supply pins free, obstructions on routing layers only | `scripts/check_lef.py` in `make views` | an M7 rectangle over a track or a strap, an implant obstruction, an unparsed line, a missing section or file |
 | control net trees: depth at most 6, slew within 320 ps | end of `make place` | trees built without the fanout limit (depth 12 and 7) |
+
+Two reports stand beside them and judge no limit: `scripts/power_parts.py`
+sorts the power check's cells into parts of the design (clock tree above and
+below the gates, balance buffers, hold buffers by the paths that they delay,
+units), and the power check prints its table; `scripts/drc_windows.py` counts
+the windows that several DRC draws (`signoff run --only drc --seed S`)
+covered. Both stop with an error on a missing input (tried on a folder
+without the window reports and on a missing sign-off report).
 
 ## Documents
 
