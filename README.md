@@ -101,6 +101,21 @@ changed) gave **SIGNOFF PASS** with 30 checks passed and nothing pending
 `make signoff` in one piece of f4b7527 or a descendant with no build input
 changed has not been run.
 
+**Release 1.1 work** (power recovery with hold margin) is under way and not
+released. The closure build's power was broken down by part of the design
+(runs/011): 18,317 of its 117,923 cells are hold buffers, 11,526 of them on
+scan links between clock leaves and 4,554 on the PE inputs, and its clock tree
+(all BUFx12) takes 11.9 of 46.6 mW at full load. Commit d29e318 changes the
+clock-tree stage: tree buffers sized to their load, scan chains stitched again
+by clock leaf, the synchronizers' flip-flops left out of the balance and the
+macro clocks balanced 40 ps ahead of the registers. On the clock-tree
+database from the closure placement this gives 40.73 mW at full load, 15.81
+mW at quarter load (38.8%) and 1.26 mW idle, against 45.23, 17.99 (39.8%) and
+2.05 mW for the closure build's own clock-tree database, with 6,013 hold
+buffers instead of 14,344 (runs/011). No `make signoff` of d29e318 or a
+descendant has been run; the figures in the table above are the closure
+build's.
+
 **RTL freeze** is declared at commit e51ddf5. The synthesized standard-cell
 area is 14,010 um2 at node depth 2, the macros add 2,247 um2, and the 46%
 starting utilization gives a core of 187.974 x 187.920 um and a die of
@@ -226,7 +241,9 @@ without the window reports and on a missing sign-off report).
   not in the flow and the cause was not found (runs/009). The same swap of
   the cell of that name in the release 1.0 build's routed database (another
   net there) left setup at +16.3 ps, so the effect was not reproduced.
-- Sign-off's DRC ran on 80 of the die's 400 windows (its default draw).
+- Sign-off's DRC runs on 80 of the die's 400 windows a draw. Five draws on the
+  closure build (its own and seeds 11 to 14) covered 245 distinct windows, all
+  passing (runs/010); 155 windows were in none of them.
 - Mutant survivor: a tree-node ready term (`!b_valid` in input a's ready)
   that no reachable state exercises, since the priority bit implies input b
   is valid; the bench cannot show it at the ports.
