@@ -299,5 +299,15 @@ FF. A dash means the stage did not reach that figure.
      - -
      - clock pins worst 43.5 ps by the estimate; 448 hold buffers at route (3,830 in the closure build)
      - 011
+   * - trial build of the sized tree
+     - d29e318, from the closure build's placement
+     - clock tree to final database, 8 threads
+     - -9.5 extracted before the ECO, +8.0 final
+     - 0 final
+     - +19.0 SS / +3.0 FF
+     - 0
+     - 0 router violations
+     - 108,927; full 42.18 mW, quarter 16.42 mW (38.9%), idle 1.38 mW; clock skew after routing that the stage's estimate did not see
+     - 012
 
 The bench figures are recorded in record 002 and in the README.

@@ -112,9 +112,15 @@ macro clocks balanced 40 ps ahead of the registers. On the clock-tree
 database from the closure placement this gives 40.73 mW at full load, 15.81
 mW at quarter load (38.8%) and 1.26 mW idle, against 45.23, 17.99 (39.8%) and
 2.05 mW for the closure build's own clock-tree database, with 6,013 hold
-buffers instead of 14,344 (runs/011). No `make signoff` of d29e318 or a
-descendant has been run; the figures in the table above are the closure
-build's.
+buffers instead of 14,344 (runs/011). A trial build of d29e318 from the
+closure placement through routing and the ECO (runs/012) gave 42.18 mW at
+full load, 16.42 mW at quarter load (38.9%) and 1.38 mW idle on the routed
+design with its SPEF, with 108,927 cells, but setup at SS of -9.5 ps before
+the ECO (+8.0 ps after it) and hold at FF of +3.0 ps: after routing the sized
+tree's branches spread by more than the clock-tree stage's estimate showed,
+so the balance has to be judged on global-route parasitics. No `make signoff`
+of d29e318 or a descendant has been run; the figures in the table above are
+the closure build's.
 
 **RTL freeze** is declared at commit e51ddf5. The synthesized standard-cell
 area is 14,010 um2 at node depth 2, the macros add 2,247 um2, and the 46%
