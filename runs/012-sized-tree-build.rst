@@ -141,12 +141,46 @@ delay than with BUFx12, and the placement estimate does not see it. The global
 route sees most of it (36 ps between the two ends of the setup path, against
 45 ps extracted).
 
-The next step is to judge and correct the balance on global-route
-parasitics, as the edits stage already does for the leaf slews, rather than
-on the clock-tree stage's estimate.
+On the route stage's global route after repair, the 312 gated branches'
+mean arrivals at SS spread from 421.8 ps (10%) over 441.3 ps (median) to
+461.9 ps (90%), with the latest at 473.0 ps and the earliest branches in
+banks and ports (396.6 and 402.1 ps). Balancing them there to the 90th
+percentile would take about 464 BUFx2 of 17 ps. The next step is to judge
+and correct the balance on global-route parasitics, as the edits stage
+already does for the leaf slews, rather than on the clock-tree stage's
+estimate.
+
+Sign-off run on the trial build
+-------------------------------
+
+``signoff run signoff/rdh.toml -j 8`` on the trial build's final database,
+in the clone with its own power feed points (20:42 to 21:44), without the
+locked limits beside it::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  record       26 of 29 items passed
+            fail cell_area_um2: 16933, recorded as 18176 (within 364)
+            fail power_mw: 40.558, recorded as 43.104 (within 0.862)
+            fail wire_length_um: 7.7479e+05, recorded as 7.0849e+05 (within 1.42e+04)
+    SIGNOFF FAIL rdh (not signed off): 27 passed; failed: rebuilt, record;
+      not applicable: lock, frozen, antenna, levels, faults
+
+Every check of the design passed (also size, structure, bench, design,
+placement, grid, coverage, equiv, crossings, rtl, macros, lvs, power, gatesim,
+parasitics, corners, mutants, exceptions, constrained, sdc, goals). ``rebuilt``
+failed since the trial built no views, and ``record`` since its figures differ
+from the closure build's in ``runs/signoff.csv``. Sign-off read setup at
++7.98 ps and hold at +2.98 ps (the scan link above, in both modes), and
+``power_mw`` at 40.558 mW against the closure build's 43.104 mW. The cell
+area fell from 18,176 to 16,933 µm² and the wire length rose 9%.
 
 Not run or not judged
 ---------------------
 
-No ``make signoff`` of d29e318 was run, so this build's figures are not
-sign-off figures and do not replace the closure build's.
+No ``make signoff`` of d29e318 was run, so this build's figures are not those
+of a release and do not replace the closure build's. Views were not built.

@@ -309,5 +309,15 @@ FF. A dash means the stage did not reach that figure.
      - 0 router violations
      - 108,927; full 42.18 mW, quarter 16.42 mW (38.9%), idle 1.38 mW; clock skew after routing that the stage's estimate did not see
      - 012
+   * - sign-off run on the trial build
+     - d29e318, on the trial build
+     - signoff run, full
+     - +7.98
+     - 0
+     - +2.98 (scan link, both modes)
+     - 0
+     - DRC pass
+     - SIGNOFF FAIL on rebuilt (no views) and record only; 27 passed; power_mw 40.558 (43.104 recorded)
+     - 012
 
 The bench figures are recorded in record 002 and in the README.

@@ -118,7 +118,10 @@ full load, 16.42 mW at quarter load (38.9%) and 1.38 mW idle on the routed
 design with its SPEF, with 108,927 cells, but setup at SS of -9.5 ps before
 the ECO (+8.0 ps after it) and hold at FF of +3.0 ps: after routing the sized
 tree's branches spread by more than the clock-tree stage's estimate showed,
-so the balance has to be judged on global-route parasitics. No `make signoff`
+so the balance has to be judged on global-route parasitics. A sign-off run on
+that build passed every design check (27 passed, `power_mw` 40.558 mW against
+43.104 mW) and failed only `rebuilt` and `record`, since the trial built no
+views and its figures differ from the closure build's. No `make signoff`
 of d29e318 or a descendant has been run; the figures in the table above are
 the closure build's.
 
