@@ -49,9 +49,11 @@ $(BUILD)/stamps/check.sha: STAMP_INPUTS = flow/check.tcl flow/load.tcl constrain
 synth: $(BUILD)/1_synth.v $(BUILD)/synth_$(VARIANT).rpt
 $(BUILD)/1_synth.v: $(NETLIST)
 	cp -p $< $@
+# ORFS names the netlist and its SDC as two targets of one recipe, so under a parallel
+# make (make -j4 test) both could start synthesis at once; its make runs serially.
 $(NETLIST): $(BUILD)/stamps/synth_$(VARIANT).sha
-	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) -j1 clean_synth
+	$(ORFS) -j1 synth
 	touch $@
 
 $(BUILD)/synth_$(VARIANT).rpt: $(NETLIST) scripts/synth_counts.py
