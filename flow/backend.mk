@@ -18,7 +18,7 @@ GDS_ALLOW_EMPTY := fakeregfile_128x64
 
 .PHONY: cts edits route finish eco views
 
-$(BUILD)/stamps/cts.sha: STAMP_INPUTS = flow/cts.tcl scripts/scan_restitch.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/cts.sha: STAMP_INPUTS = flow/cts.tcl flow/clock_branches.tcl scripts/scan_restitch.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/edits.sha: STAMP_INPUTS = flow/edits.tcl flow/electrical.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/route.sha: STAMP_INPUTS = flow/route.tcl flow/electrical.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/finish.sha: STAMP_INPUTS = flow/finish.tcl constraints/rdh_func.sdc scripts/layout_image.py

@@ -130,47 +130,24 @@ estimate_parasitics -placement
 # gated branch balance
 # The gates' own trees differ in depth, so their registers spread by several buffer delays.
 # Each branch whose registers are clocked early gets a buffer in every round, until it is
-# within 10 ps (about half the delay of the buffer) of the latest gated branch of its clock.
-# A register outside every gated branch is a branch of its own, and it sets no target since
-# a single late one would delay them all.
-proc clock_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst getFirstOutput] getNet]
-      } else {
-        lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
+# within 10 ps (about half the delay of the buffer) of its clock's target, the 95th
+# percentile of the gated branches' mean arrivals: the latest few branches set no target,
+# since a single late one would delay them all. A register outside every gated branch is a
+# branch of its own, and it sets no target either.
+#
+# The balance reads global route parasitics. With the placement estimate, which takes every
+# clock wire on M5, the branches were balanced within a few ps, and after routing they
+# spread over 40 ps (10% to 90%, runs/012): leaf and gate nets route on M2 and M3, and
+# with BUFx4f drivers they weigh more in a branch's delay than the estimate shows. The
+# global route sees most of that spread (its branch means and the extracted ones correlate
+# with r = 0.87 in that build). Its arrivals are read, and the balance buffers placed, on
+# a global route of the clock tree as it stands, with the route stage's layers.
+source flow/clock_branches.tcl
 
 # group gates
 # A gate that clocks only other gates (a merge tree's) adds its own delay and its small tree
 # to every register below it. Its clock input is moved up the trunk to the buffer whose
 # lead comes closest to that added delay.
-proc gate_pins {gate} {
-  return [list [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
-    [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
-}
-
 set moved_gates 0
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
   lassign [gate_pins $gate] input output
@@ -202,8 +179,16 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
     incr moved_gates
   }
 }
-estimate_parasitics -placement
 puts "tree gates moved up the trunk: $moved_gates"
+
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3-M6 0.25
+pin_access
+proc route_estimate {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+route_estimate
 
 # The timer counts one clock pin of each macro as a register clock, so both are added.
 set registers [dict create]
@@ -254,17 +239,20 @@ proc branch_lead {sinks} {
   return $::macro_lead
 }
 
-set targets [dict create]
+set clock_means [dict create]
 foreach branch [lrange $branches 0 [expr {$gated - 1}]] {
   lassign $branch input sinks
   if {[branch_lead $sinks] > 0.0} {
     continue
   }
-  set clock [get_name [get_property $input clocks]]
-  set mean [mean_arrival $sinks]
-  if {![dict exists $targets $clock] || $mean > [dict get $targets $clock]} {
-    dict set targets $clock $mean
-  }
+  dict lappend clock_means [get_name [get_property $input clocks]] [mean_arrival $sinks]
+}
+set targets [dict create]
+dict for {clock list} $clock_means {
+  set list [lsort -real $list]
+  dict set targets $clock [lindex $list [expr {[llength $list] * 95 / 100}]]
+  puts [format "clock balance target of %s: %.1f ps (95%% of %d branches, max %.1f ps)" $clock \
+    [dict get $targets $clock] [llength $list] [lindex $list end]]
 }
 
 set means [lsort -real [lmap branch [lrange $branches 0 [expr {$gated - 1}]] {mean_arrival [lindex $branch 1]}]]
@@ -275,7 +263,11 @@ puts [format "gated branches at SS before the balance: %d, mean arrival min %.1f
 # A balance buffer under a gate runs only while the gate is open, so it goes there, unless
 # the gate's enable has less than 30 ps of setup slack, since the registers that drive the
 # enable are delayed as well. Then it goes ahead of the gate. A branch gets one buffer for
-# each 25 ps that it is early (about a BUFx2 and its wire), so that few rounds are needed.
+# each 20 ps that it is early (about a BUFx2 and its wire on global route parasitics), so
+# that few rounds are needed.
+# The buffers are inserted in the database: the resizer's insertion refuses to run on
+# global route parasitics after the edits above (EST-0104).
+set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set slow [sta::find_scene slow]
 set balance_buffers 0
 set below_gates 0
@@ -291,7 +283,7 @@ for {set round 0} {$round < 12} {incr round} {
     set gap [expr {[dict get $targets $clock] - [branch_lead $sinks] - [mean_arrival $sinks]}]
     if {$gap > 10.0} {
       lappend early $branch
-      lappend counts [expr {max(1, int(round($gap / 25.0)))}]
+      lappend counts [expr {max(1, int(round($gap / 20.0)))}]
     }
   }
   if {![llength $early]} {
@@ -311,37 +303,60 @@ for {set round 0} {$round < 12} {incr round} {
   foreach branch $early enable_slack $enable_slacks count $counts {
     lassign $branch input sinks gate
     set location [[sta::sta_to_db_inst [get_cells -of_objects $input]] getLocation]
-    set location [lmap value $location {expr {double($value) / $dbu}}]
     for {set i 0} {$i < $count} {incr i} {
       set name clock_balance_${balance_buffers}_
+      set buffer [odb::dbInst_create $block $balance_master $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
       if {$enable_slack > 30.0} {
-        set output [lindex [gate_pins $gate] 1]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $output] \
-          -location $location -buffer_name $name -net_name $name
+        # below the gate: the gate drives the buffer, the buffer the gate's branch
+        set iterm [sta::sta_to_db_pin [lindex [gate_pins $gate] 1]]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $old
         incr below_gates
       } else {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input \
-          -location $location -buffer_name $name -net_name $name
+        set iterm [sta::sta_to_db_pin $input]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm A] connect $old
+        [$buffer findITerm Y] connect $net
       }
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
       incr balance_buffers
     }
   }
-  estimate_parasitics -placement
+  route_estimate
   puts "clock balance round $round: [llength $early] early branches, [tcl::mathop::+ {*}$counts] buffers"
 }
 puts "clock balance: $below_gates of $balance_buffers buffers under their gate"
 puts "clock balance: [llength $branches] branches, $balance_buffers buffers in $round rounds"
 detailed_placement
-estimate_parasitics -placement
+route_estimate
 read_sdc constraints/rdh_func.sdc
+set means [lsort -real [lmap branch [lrange $branches 0 [expr {$gated - 1}]] {mean_arrival [lindex $branch 1]}]]
+puts [format "gated branches at SS after the balance: %d, mean arrival min %.1f, 10%% %.1f, median %.1f, 90%% %.1f, max %.1f ps" \
+  $gated [lindex $means 0] [lindex $means [expr {$gated / 10}]] [lindex $means [expr {$gated / 2}]] \
+  [lindex $means [expr {$gated * 9 / 10}]] [lindex $means end]]
 
-# scan chains by clock leaf
+# scan chains by clock leaf, ordered by the leaves' arrivals on the same global route
 source scripts/scan_restitch.tcl
-estimate_parasitics -placement
 
 # timing repair at both corners
-# The delay cells (HB*) are barred with the other weak cells but are freed for hold repair:
-# every input has a minimum delay of zero and needs about 60 ps of hold delay at its register.
+# The resizer repairs on the placement estimate, since it refuses global route parasitics
+# after edits made in the database (EST-0104). The delay cells (HB*) are barred with the
+# other weak cells but are freed for hold repair: every input has a minimum delay of zero
+# and needs about 60 ps of hold delay at its register. Hold is repaired here although the
+# estimate reads the branches' skew differently from the global route: left to the route
+# stage alone, the PE inputs reached its edits without their delay cells and took a port
+# buffer each (2,334), and the route stage's hold repair on global route parasitics took
+# 1 h 10 min for 8,526 endpoints (runs/013). The route stage repairs the rest with its
+# margin on the global route.
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}]
 repair_timing -hold -hold_margin 10
@@ -351,8 +366,8 @@ check_placement -verbose
 
 write_db $build/4_cts.odb
 
-# reports
-estimate_parasitics -placement
+# reports, on the global route of the final clock tree
+route_estimate
 set reports $build/reports
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_skew -hold >> $reports/cts_skew.rpt

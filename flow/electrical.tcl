@@ -192,21 +192,68 @@ proc buffer_ports_beside {apply} {
 # A few leaf nets of the result queues reach registers up to 80 um from their buffer and
 # exceeded the clock slew limit of 60 ps at TT by up to 5 ps. The farther half of such a
 # net's registers moves to a twin of the leaf buffer, fed from the same net and placed among
-# them, so that their latency stays that of one buffer stage. Returns the number of leaf
-# nets with a pin over the threshold.
+# them, so that their latency stays that of one buffer stage.
+#
+# A trunk net (one that drives other clock buffers) also carries a few clock pins: the
+# synchronizers' flip-flops, which stay on the trunk, and the tree gates moved up it. A twin
+# of a trunk buffer moves whole subtrees, and the buffer moves with its remaining sinks: in
+# the trial of the balance on global route (runs/013) the splits of trunk nets shifted
+# whole branches by -29 to +25 ps after the clock-tree stage had balanced them within
+# 19 ps (10% to 90%). A buffer of its own beside each slow pin delays that pin alone, but
+# three of them were the merge trees' gates, and their trees came 23 ps late. So a trunk
+# net's driver steps up a size first, and only a BUFx12's slow pins get a buffer each.
+# Returns the number of clock nets with a pin over the threshold.
 set ::clock_twin_index 0
+set ::clock_pin_buffer_index 0
+set ::clock_trunk_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 proc split_clock_leaves {threshold apply} {
   set block [ord::get_db_block]
   set leaf_nets [dict create]
+  set slow_pins [dict create]
   foreach pin [clock_input_pins] {
     if {[clock_slew $pin] > $threshold} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
       dict set leaf_nets [$net getName] $net
+      dict lappend slow_pins [$net getName] $iterm
     }
   }
   set twins 0
+  set pin_buffers 0
+  set trunk_steps 0
   if {$apply} {
     dict for {name net} $leaf_nets {
+      set trunk 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set trunk 1
+        }
+      }
+      if {$trunk} {
+        # a trunk buffer under BUFx12 steps up a size, which speeds its whole subtree by a
+        # few ps; the pins of a BUFx12's net get a buffer each
+        set driver_inst [[$net getFirstOutput] getInst]
+        set size [lsearch $::clock_trunk_sizes [[$driver_inst getMaster] getName]]
+        if {$size >= 0 && $size < [llength $::clock_trunk_sizes] - 1} {
+          $driver_inst swapMaster [master [lindex $::clock_trunk_sizes [expr {$size + 1}]]]
+          incr trunk_steps
+          continue
+        }
+        foreach iterm [dict get $slow_pins $name] {
+          set buffer_name eco_clock_pin_[incr ::clock_pin_buffer_index]_
+          set buffer [odb::dbInst_create $block [master BUFx4f_ASAP7_75t_L] $buffer_name]
+          set pin_net [odb::dbNet_create $block ${buffer_name}net]
+          $pin_net setSigType CLOCK
+          $iterm disconnect
+          $iterm connect $pin_net
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $pin_net
+          lassign [$iterm getAvgXY] found x y
+          place_at $buffer $x $y
+          incr pin_buffers
+        }
+        continue
+      }
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         error "clock net $name has no driver"
@@ -261,7 +308,7 @@ proc split_clock_leaves {threshold apply} {
       incr twins
     }
   }
-  note [format "clock leaf nets with a pin over %.0f ps at TT: %d; %d split with a twin buffer" \
-    $threshold [dict size $leaf_nets] $twins]
+  note [format "clock nets with a pin over %.0f ps at TT: %d; %d leaf nets split with a twin buffer, %d trunk buffers stepped up a size, %d pins of trunk nets given a buffer" \
+    $threshold [dict size $leaf_nets] $twins $trunk_steps $pin_buffers]
   return [dict size $leaf_nets]
 }

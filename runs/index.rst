@@ -319,5 +319,35 @@ FF. A dash means the stage did not reach that figure.
      - DRC pass
      - SIGNOFF FAIL on rebuilt (no views) and record only; 27 passed; power_mw 40.558 (43.104 recorded)
      - 012
+   * - balance on global route, hold left to the route stage
+     - working tree after 67c325a (runs/013 trial 2), from the closure placement
+     - global route (ROUTE_STOP=grt), 8 threads
+     - -2.0 after repair
+     - 0
+     - +26.5 SS / +13.1 FF
+     - 0
+     - -
+     - 110,354; 2,334 port buffers; route-stage hold repair 1 h 10 min for 8,526 endpoints; not taken
+     - 013
+   * - balance on global route, hold repair kept in the clock-tree stage
+     - working tree (runs/013 trial 3), from the closure placement
+     - global route (ROUTE_STOP=grt), 8 threads
+     - +8.8 after repair
+     - 0
+     - +28.5 SS / +15.0 FF
+     - 0
+     - -
+     - 108,863; branches spread 47.3 ps after the edits stage (trunk nets split)
+     - 013
+   * - trial 3 with a buffer per slow trunk pin
+     - working tree (runs/013 trial 4), from trial 3's clock-tree database
+     - global route (ROUTE_STOP=grt), 8 threads
+     - +13.8 after repair
+     - 0
+     - +25.7 SS / +10.8 FF
+     - 0
+     - -
+     - 108,907; spread 27.0 ps after the edits stage; merge trees 0 and 1 23 ps late; one leaf net read at 90.3 ps at TT
+     - 013
 
 The bench figures are recorded in record 002 and in the README.

@@ -121,9 +121,20 @@ tree's branches spread by more than the clock-tree stage's estimate showed,
 so the balance has to be judged on global-route parasitics. A sign-off run on
 that build passed every design check (27 passed, `power_mw` 40.558 mW against
 43.104 mW) and failed only `rebuilt` and `record`, since the trial built no
-views and its figures differ from the closure build's. No `make signoff`
-of d29e318 or a descendant has been run; the figures in the table above are
-the closure build's.
+views and its figures differ from the closure build's. The clock-tree
+stage now balances the gated branches on a global route of the tree instead
+of its placement estimate, and the edits stage no longer splits trunk nets
+(a trunk buffer steps up a size, or a slow pin on a BUFx12's trunk net gets
+a buffer of its own): the splits of trunk nets had moved whole subtrees by
+-29 to +25 ps after the balance (runs/013). From the closure placement, the
+branches' mean arrivals at SS spread 26.8 ps (10% to 90%) after the edits
+stage, against 47.3 ps with the trunk splits, and global route after the
+route stage's repair reads setup at SS of +13.8 ps and hold at FF of +10.8
+ps in the trial with a buffer per slow trunk pin (runs/013, trial 4; -2.8 and
++14.1 ps in the trial build of runs/012). These are global-route figures: no
+build of this flow has been routed in detail. No `make signoff` of d29e318
+or a descendant has been run; the figures in the table above are the
+closure build's.
 
 **RTL freeze** is declared at commit e51ddf5. The synthesized standard-cell
 area is 14,010 um2 at node depth 2, the macros add 2,247 um2, and the 46%
@@ -225,6 +236,11 @@ without the window reports and on a missing sign-off report).
 
 ## Open work
 
+- A global route of trial 4's edits database (runs/013) in a new session
+  read one leaf net of bank 1's queue slot 2 at up to 90.3 ps at TT, where
+  the edits stage's own last global route had read no clock pin over 45 ps;
+  the cause was not found. Trial 5's edits database reads no clock pin over
+  50 ps in a new session.
 - Clock leaf nets still route as signals on M2 and M3: the global router
   gives the clock layer range only to nets without register pins. The
   closure build meets the clock-pin slew limit (40.97 ps) by splitting slow
