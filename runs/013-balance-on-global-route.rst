@@ -141,8 +141,16 @@ flip-flop), in six rounds.
 - A global route of the edits database in a new session reads no clock pin
   over 50 ps at TT.
 
-- The route stage of trial 5 was still running when this record was
-  written; its figures are not here.
+- Route stage (41 min): 2,272 hold endpoints on its global route, 1,011 hold
+  buffers inserted (2,699 in trial 4). Its setup repair reached +15.9 ps at
+  SS; after the hold repair and legalization, setup at SS is +3.1 ps, hold
+  +29.7 ps at SS and +13.5 ps at FF. The global route reads no clock pin over
+  60 ps at TT (worst 56.0 ps, 7 over 50 ps). The 12.8 ps of setup that the
+  hold repair took were not traced.
+- Branch means after the route stage: 10% 413.5, median 426.4, 90% 440.8 ps,
+  max 458.6 ps.
+- Power on ``5_1_grt.odb`` with the placement estimate: full 40.97 mW,
+  quarter 15.91 mW (38.8%), idle 1.29 mW, 108,415 cells.
 
 Summary
 -------
@@ -165,25 +173,28 @@ Summary
      - 429.1 to 462.2
      - 406.7 to 452.8
      - 421.7 to 448.9
-     - -
+     - 413.5 to 440.8
    * - setup SS after repair (ps)
      - -2.8
      - +8.8
      - +13.8
-     - -
+     - +3.1
    * - hold FF after repair (ps)
      - +14.1
      - +15.0
      - +10.8
-     - -
+     - +13.5
    * - full / quarter / idle, estimate (mW)
      - 41.11 / 15.98 / 1.29
      - 41.07 / 15.96 / 1.30
      - 41.09 / 15.95 / 1.29
-     - -
+     - 40.97 / 15.91 / 1.29
 
 None of these trials was routed in detail, so none gives the extracted
-setup and hold that release 1.1 is judged on. The global route of runs/012
+setup and hold that release 1.1 is judged on. Trial 5 keeps the balance
+through the route stage and needs the fewest hold buffers, but its setup at
+global route (+3.1 ps) is below trial 4's (+13.8 ps), and it is the flow of
+the commit that records it. The global route of runs/012
 read setup 6.7 ps better than extraction before the ECO and FF hold 11.1 ps
 better. The quarter to full ratio does not move with the balance (38.8 to
 38.9% on the estimate in every trial): the balance changes how the clock

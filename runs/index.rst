@@ -349,5 +349,15 @@ FF. A dash means the stage did not reach that figure.
      - -
      - 108,907; spread 27.0 ps after the edits stage; merge trees 0 and 1 23 ps late; one leaf net read at 90.3 ps at TT
      - 013
+   * - trunk buffers stepped up first
+     - 2fafce9 (runs/013 trial 5), from trial 3's clock-tree database
+     - global route (ROUTE_STOP=grt), 8 threads
+     - +3.1 after repair (+15.9 before the hold repair)
+     - 0
+     - +29.7 SS / +13.5 FF
+     - 0
+     - -
+     - 108,415; spread 27.3 ps after the route stage; 1,011 hold buffers at route; full 40.97 / quarter 15.91 mW (38.8%) on the estimate
+     - 013
 
 The bench figures are recorded in record 002 and in the README.

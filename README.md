@@ -131,8 +131,12 @@ branches' mean arrivals at SS spread 26.8 ps (10% to 90%) after the edits
 stage, against 47.3 ps with the trunk splits, and global route after the
 route stage's repair reads setup at SS of +13.8 ps and hold at FF of +10.8
 ps in the trial with a buffer per slow trunk pin (runs/013, trial 4; -2.8 and
-+14.1 ps in the trial build of runs/012). These are global-route figures: no
-build of this flow has been routed in detail. No `make signoff` of d29e318
++14.1 ps in the trial build of runs/012). With trunk buffers stepped up first
+(the committed flow, trial 5) the spread after the route stage is 27.3 ps
+and 1,011 hold buffers are inserted there, but setup at global route is
++3.1 ps after the hold repair (+15.9 ps before it) and hold at FF +13.5 ps.
+These are global-route figures: no build of this flow has been routed in
+detail. No `make signoff` of d29e318
 or a descendant has been run; the figures in the table above are the
 closure build's.
 
