@@ -199,3 +199,56 @@ read setup 6.7 ps better than extraction before the ECO and FF hold 11.1 ps
 better. The quarter to full ratio does not move with the balance (38.8 to
 38.9% on the estimate in every trial): the balance changes how the clock
 is spread, not how much of it runs in the quarter window.
+
+Where trial 5's setup went at the route stage
+---------------------------------------------
+
+Trial 5's route stage read setup at SS of +15.9 ps after its setup repair and
++3.1 ps after the hold repair, legalization and incremental global route. A
+replay of that stage on trial 5's edits database (same source, 4 threads,
+stopped after the incremental global route) repeats the repair tables of the
+stage exactly and reads, in the same session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Endpoint (setup at SS, ps)
+     - after setup repair
+     - after hold repair
+     - after legalization and incremental global route
+   * - bank 1 count group 8, entry 1, ``count_value[2]``
+     - +18.3
+     - +18.7
+     - +19.0
+   * - bank 1 ``update_sum[96]``
+     - +20.7
+     - +20.7
+     - +18.5
+   * - bank 1 count group 7, entry 2, ``count_value[4]``
+     - +16.5
+     - +16.9
+     - +17.2
+   * - bank 2 count group 20, entry 2, ``count_value[4]``
+     - -
+     - +18.0
+     - +3.1 (the stage's worst)
+
+None of the 31 endpoints under 15 ps on a fresh global route of trial 5's
+route database has a hold buffer on its path, and the hold repair moved the
+watched endpoints by under 0.5 ps. The loss comes with the incremental
+global route: bank 2's count path lost 14.9 ps there. A fresh global route
+of the same database in a new session reads that endpoint at +16.6 ps and
+bank 1's count group 8 at +4.5 ps (the worst), so each of these paths moves
+by about 15 ps with the router's choice for the same placement. Their
+common part is the banks' tag decode: bank 1's ``read_tag[2]`` drives a
+BUFx10 placement buffer with 51 loads, whose wire to a BUFx3 with 27 loads
+reads 49.5 ps and a slew of 153 ps at SS, and a BUFx5 with 53 loads on the
+same path reads 59.7 ps of wire. The launching register sits in the bank's
+read branch (mean 433.7 ps) and the count groups' branches lie 5 to 25 ps
+earlier (407 to 445 ps over the 128 count groups), which the balance leaves
+within its 10 ps dead band and 20 ps step. The hold repair is therefore not
+the cause; the next step is the repair of those long decode nets (a shorter
+wire limit for their buffering), so that the route cannot move them by 15
+ps. The figures are at global route only; the release build's extracted
+figures are in its own record.
