@@ -13,16 +13,16 @@ rdh,bench_spread_aligned_flits_per_cycle,3.65
 rdh,bench_spread_flits_per_cycle,4
 rdh,bench_spread_quarter_end_ns,2204.5
 rdh,bench_spread_quarter_start_ns,1603.5
-rdh,cell_area_um2,18175.9
+rdh,cell_area_um2,16882.6
 rdh,core_area_um2,35324.1
 rdh,die_area_um2,36966.6
 rdh,excepted_endpoints,228
 rdh,exceptions,14
-rdh,hold_slack_ns,0.004236
+rdh,hold_slack_ns,0.005257
 rdh,max_delays_ns,11
 rdh,period_ns,1
-rdh,power_mw,43.1036
-rdh,setup_slack_ns,0.010643
+rdh,power_mw,40.4807
+rdh,setup_slack_ns,0.005399
 rdh,synth_cells,98861
 rdh,timed_endpoints,85102
-rdh,wire_length_um,708488
+rdh,wire_length_um,773236
