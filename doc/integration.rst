@@ -101,8 +101,8 @@ Density and congestion
 ----------------------
 
 The pictures show where the block is full, which matters for the top's
-routing over it and for any later change. They are from the closure build and
-are made by ``make image``: placement density of the routed design before
+routing over it and for any later change. They are from the release 1.1
+build (runs/014) and are made by ``make image``: placement density of the routed design before
 filler cells on a 4 µm grid, and the congestion of the route stage's global
 route after repair, gcell by gcell, against the capacity that remains after
 the stage's layer adjustments.
@@ -115,10 +115,11 @@ the stage's layer adjustments.
 
 Density bands are under 40%, 40 to 55%, 55 to 70%, 70 to 85% and above 85%
 (blue, light blue, green, yellow, orange); the macros count as full. Congestion
-bands are under 50%, 50 to 70%, 70 to 85%, 85 to 100% and full. 10% of the
-density grid is above 85%, and 8.7% of the gcells are above 85% of their
-capacity and 1.2% full, mostly over the macro columns, where M4 to M6 pass
-over the macros. The global route has no overflow.
+bands are under 50%, 50 to 70%, 70 to 85%, 85 to 100% and full. In the release
+1.1 build 7.3% of the density grid is above 85% (10% in the closure build),
+and 10.0% of the gcells are above 85% of their capacity and 1.3% full (8.7%
+and 1.2%), mostly over the macro columns, where M4 to M6 pass over the
+macros. The global route has no overflow.
 
 Supply
 ======
@@ -174,30 +175,33 @@ the insertion delay below.
      - SS
      - FF
    * - ``clk`` (20,643 registers)
-     - 351.6 ps (324.9 to 388.7)
-     - 214.6 ps (199.7 to 244.2)
+     - 344.8 ps (197.2 to 405.1)
+     - 201.1 ps (118.2 to 238.5)
    * - ``cfg_clk`` (63 registers)
-     - 128.7 ps (121.9 to 131.2)
-     - 75.8 ps (72.1 to 77.7)
+     - 116.7 ps (44.9 to 132.9)
+     - 64.4 ps (25.8 to 73.3)
    * - ``clk``, early mean (hold)
-     - 302.9 ps
-     - 186.3 ps
+     - 294.5 ps
+     - 173.7 ps
    * - ``cfg_clk``, early mean (hold)
-     - 110.2 ps
-     - 65.7 ps
+     - 96.2 ps
+     - 54.2 ps
 
 The figures are taken from the routed design with its extraction, one corner
 loaded at a time and without the ports' driving cells, as the Liberty models
 see them. ``make views`` writes them to ``build/rdh/views/rdh_SS_latency.txt``
-and ``rdh_FF_latency.txt``; the ones above come from the closure build
-(runs/010), after its ECO, whose threshold-voltage swaps touched no clock
-cell.
+and ``rdh_FF_latency.txt``; the ones above come from the release 1.1 build
+(runs/014), after its ECO, whose threshold-voltage swaps touched no clock
+cell. The spread from the earliest to the latest register is wider than in
+the closure build (324.9 to 388.7 ps at SS there); since runs/011 the branch
+balance leaves the synchronizers' flip-flops on the trunk, ahead of the
+gated branches.
 
 Port timing
 -----------
 
 With these arrivals the plain budgets of ``views/rdh_integration.sdc`` are,
-in ps from the clock edge at the block's clock pin (closure build):
+in ps from the clock edge at the block's clock pin (release 1.1 build):
 
 .. list-table::
    :header-rows: 1
@@ -207,29 +211,29 @@ in ps from the clock edge at the block's clock pin (closure build):
      - late (setup, SS)
      - early (hold, FF)
    * - ``pe_*`` inputs
-     - input delay at most 801.6
-     - input delay at least 186.3
+     - input delay at most 794.8
+     - input delay at least 173.7
    * - ``pe_ready``
-     - output delay 98.4
-     - output delay -186.3
+     - output delay 105.2
+     - output delay -173.7
    * - ``res_*`` outputs
-     - output delay 148.4
-     - output delay -186.3
+     - output delay 155.2
+     - output delay -173.7
    * - ``res_ready``
-     - input delay at most 851.6
-     - input delay at least 186.3
+     - input delay at most 844.8
+     - input delay at least 173.7
    * - ``cfg_*`` inputs
-     - input delay at most 1728.7
-     - input delay at least 65.7
+     - input delay at most 1716.7
+     - input delay at least 54.2
    * - ``cfg_ack``, ``cfg_rdata``
-     - output delay 1471.3
-     - output delay -65.7
+     - output delay 1483.3
+     - output delay -54.2
 
 Each is the specification's budget (PE 450 ps, result 500 ps, register
 1.6 ns of their clock's period) moved by the mean register arrival above.
 Sign-off timed the block against the same budgets in both modes and at both
-corners, with setup +10.64 ps at SS and hold +4.24 ps at FF as its worst
-(runs/010).
+corners, with setup +5.40 ps at SS and hold +5.26 ps at FF as its worst
+(release 1.1 build, runs/014; +10.64 and +4.24 ps in the closure build).
 
 Resets
 ======
@@ -360,15 +364,19 @@ Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain
 *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan
 input of every flip-flop and opens every clock gate through its test enable,
 and it must be held low in functional operation. Shift runs at 10 ns on both
-clocks (mode ``shift``). In the closure build (runs/010) the ``clk`` chains
-hold 1,375 or 1,376 flip-flops and chain 15 holds 63.
+clocks (mode ``shift``). In the closure build (runs/010) and the release 1.1
+build (runs/014) the ``clk`` chains hold 1,375 or 1,376 flip-flops and chain
+15 holds 63.
 
 The chains are stitched by location after global placement. Each ``clk`` chain
 runs down one vertical strip of the core and up the next, so both of its ends
 lie near the scan pins on the north edge. A synchronizer's first stage never
 ends a chain. The stitching (``make global_place``) writes the order to
 ``build/rdh/scan_chains.txt``, with a header line for each chain (number, clock, ports and length) followed by
-its flip-flops from ``scan_in`` to ``scan_out``.
+its flip-flops from ``scan_in`` to ``scan_out``. Since release 1.1 the
+clock-tree stage stitches each chain again, keeping its flip-flops and its
+ends, so that each link joins flip-flops on one clock leaf where it can, and
+writes the final order to ``build/rdh/scan_chains_cts.txt``.
 
 The kit's scan flip-flop (SDFH) has only an inverted output, and the output of
 each flip-flop drives the scan input of the next, so each flip-flop inverts the
@@ -383,7 +391,9 @@ Estimates and unchecked parts
 =============================
 
 The sign-off DRC checks 80 of the die's 400 windows, the sample that it draws
-by default, so the rest of the die was not checked by it. The layout inside
+by default, so the rest of the die was not checked by it. On the release 1.1
+build five draws (the run's own and seeds 21 to 24) covered 247 of the 400
+windows, all passing; 153 windows were in none of them (runs/014). The layout inside
 the macros was not checked, since the stream holds them as empty cells (see
 Hand-off views).
 

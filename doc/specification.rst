@@ -703,49 +703,63 @@ at 3,481 sites by 696 rows and reports the utilization that this gives (46.2%
 with the gates; runs/010).
 
 Scan replacement, the clock tree, hold repair and the repair of slew and setup
-add cells after synthesis. The table gives the built figures of the closure
-build (runs/010), which is signed off.
+add cells after synthesis. The table gives the built figures of the release
+1.1 build (runs/014) beside those of the closure build (runs/010); both are
+fresh-clone ``make signoff`` builds of the frozen RTL. Synthesis, floorplan and
+placement are the same in both; they differ from the clock tree on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 18 18 30
 
    * - Figure
-     - Built
-     - Run
+     - Closure build
+     - Release 1.1
+     - Source
    * - synthesized cells
+     - 89,921
      - 89,921
      - ``make depths``, commit 473b8be (runs/001)
    * - synthesized cell area
      - 14,010 µm²
+     - 14,010 µm²
      - ``make floorplan``, commit e51ddf5
    * - utilization at the floorplan
      - 46.2%
-     - ``make floorplan``, closure build (runs/010)
+     - 46.2%
+     - ``make floorplan``, floorplan and scan check
    * - placed cells, final
      - 117,923
-     - closure build, sign-off figure ``placed_cells`` (runs/010)
+     - 108,415
+     - sign-off figure ``placed_cells``
    * - flip-flops
      - 20,698
-     - closure build
+     - 20,698
+     - power check
    * - clock gates
      - 316 (312 leaf gates and 4 tree gates)
-     - closure build
+     - 316
+     - power check
    * - clock tree, balance and macro clock buffers
      - 3,073, 1,105 and 16
-     - closure build
+     - 3,108, 757 and 16
+     - clock-tree report (closure), ``scripts/power_parts.py`` (release 1.1)
    * - hold buffers
      - 18,317 (11,526 on scan links, 4,554 on PE inputs)
-     - closure build, ``scripts/power_parts.py`` (runs/011)
+     - 8,220 (2,160 on scan links, 4,471 on PE inputs)
+     - ``scripts/power_parts.py`` (runs/011, runs/014)
    * - standard-cell area, final
      - 18,176 µm²
-     - closure build, sign-off figure ``cell_area_um2``
+     - 16,883 µm²
+     - sign-off figure ``cell_area_um2``
    * - utilization, final
      - 57.8%
-     - closure build, cell and macro area over the core area
+     - 54.2%
+     - cell and macro area over the core area
    * - SLVT share of placed cells
-     - 3.0% (at most 25%)
-     - closure build, power check (runs/010)
+     - 3.0%
+     - 3.4%
+     - power check (at most 25%)
 
 The first plan estimated 55,000 synthesized and 63,000 placed cells and
 8,800 µm² of synthesized cell area, which gave a 155 µm core. It left out the

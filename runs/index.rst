@@ -359,5 +359,15 @@ FF. A dash means the stage did not reach that figure.
      - -
      - 108,415; spread 27.3 ps after the route stage; 1,011 hold buffers at route; full 40.97 / quarter 15.91 mW (38.8%) on the estimate
      - 013
+   * - release 1.1 build
+     - c03e97a, fresh clone beside the locked limits (``make signoff``)
+     - GDS, views, sign-off, 8 threads
+     - +5.40 sign-off (-18.1 extracted before the ECO)
+     - 0
+     - +20.64 SS / +5.26 FF
+     - 0
+     - 0 (80 windows; 247 of 400 in five draws)
+     - 108,415; full 42.04 / quarter 16.34 mW (38.9%) / idle 1.36 mW; power_mw 40.48; SIGNOFF FAIL on rebuilt alone
+     - 014
 
 The bench figures are recorded in record 002 and in the README.
