@@ -6,7 +6,8 @@ Release 1.1 is commit c03e97a. Its layout, views and figures come from one
 ``make signoff`` of a fresh clone of c03e97a beside the locked limits, with
 8 threads (04:39 to 10:32, runs/014). The commits after c03e97a change no
 build input: they add that build's hand-off views, its sign-off record
-(``runs/signoff.csv``), its power feed points, pictures and documents.
+(``runs/signoff.csv``), pictures and documents; the power feed points that
+the build wrote were unchanged.
 Release 1.1 changes no RTL and no constraint; it changes the clock-tree,
 edits and power-report steps of the flow.
 
@@ -17,8 +18,12 @@ The build's ``make signoff`` passed every check of the design (28 checks
 passed) and the project's own checks; its verdict was SIGNOFF FAIL on
 ``rebuilt`` alone, since the views in ``views/`` were the closure build's.
 The build's views and record are committed in d139c54. ``signoff run
---release`` on the same build had not ended when these notes were committed;
-its result follows in runs/014.
+--release`` on the same build at d139c54 (no build input changed) gave
+**SIGNOFF PASS**: 30 checks passed, ``rebuilt`` and ``record`` among them,
+nothing pending (10:32 to 12:02, runs/014). Release 1.1 is signed off on
+that build. A single ``make signoff`` of a commit that carries these views
+and this record, which would give SIGNOFF PASS in one piece, has not been
+run.
 
 No limit of the specification is missed. Four targets of release 1.1 are
 missed: setup before the ECO, hold at FF, full-load power (by 0.04 mW) and

@@ -367,7 +367,7 @@ FF. A dash means the stage did not reach that figure.
      - +20.64 SS / +5.26 FF
      - 0
      - 0 (80 windows; 247 of 400 in five draws)
-     - 108,415; full 42.04 / quarter 16.34 mW (38.9%) / idle 1.36 mW; power_mw 40.48; SIGNOFF FAIL on rebuilt alone
+     - 108,415; full 42.04 / quarter 16.34 mW (38.9%) / idle 1.36 mW; power_mw 40.48; SIGNOFF FAIL on rebuilt alone, then SIGNOFF PASS in the --release run at d139c54
      - 014
 
 The bench figures are recorded in record 002 and in the README.

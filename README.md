@@ -103,8 +103,10 @@ checks passed, among them slack 36 of 36, clocks 16 of 16, electrical 13 of
 exceptions, and the project's own checks passed (xprop, floorplan and scan,
 scan shift, power windows). Its verdict was SIGNOFF FAIL on `rebuilt` alone,
 which compared the closure build's views in `views/` with the new ones; the
-new views and the run's record are committed (d139c54). `signoff run --release` on this build had not ended when these figures were
-committed; its result follows in runs/014.
+new views and the run's record are committed (d139c54). `signoff run --release` on the same build at commit d139c54
+(no build input changed) gave **SIGNOFF PASS** with 30 checks passed and
+nothing pending (10:32 to 12:02, runs/014): release 1.1 is signed off on that
+build.
 
 A `make signoff` in one piece of a commit that carries this build's views and
 record has not been run, so no single `make signoff` of release 1.1 has given
