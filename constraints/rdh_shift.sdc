@@ -9,7 +9,13 @@ set_clock_uncertainty -setup 100 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # scan_en is high for the whole shift: every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# The flops' scan-enable pins are held at 1. The clock gates' SE pins stay free, since the
+# timer passes no clock edge through a gate whose SE is held at 1, and scan_en is timed as a
+# port of clk with the other shift inputs below. Before scan insertion there is no scan flop.
+set scan_flop_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+if {[llength $scan_flop_enables] > 0} {
+  set_case_analysis 1 $scan_flop_enables
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
@@ -30,7 +36,7 @@ set core_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # core ports, 40% of the period each way
-set core_inputs [get_ports {pe_valid[*] pe_tag[*] pe_count[*] pe_data[*] res_ready}]
+set core_inputs [get_ports {pe_valid[*] pe_tag[*] pe_count[*] pe_data[*] res_ready scan_en}]
 set core_outputs [get_ports {pe_ready[*] res_valid res_tag[*] res_data[*]}]
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]

@@ -16,14 +16,6 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every
-# gated flop unclocked in shift. The check frees scan_en in that mode and times it as a port of
-# clk, so the shift paths are timed through the gates.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock clk [get_ports scan_en]
-}
-
 # unconstrained endpoints, inputs and registers
 # An endpoint or input that the timer lists is accepted only when a path bounded by an
 # exception (the asynchronous resets) reaches it, so it is still timed.

@@ -358,9 +358,10 @@ proc swap_vt_on_hold_paths {max_rounds margin} {
     if {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12 >= $margin} {
       break
     }
+    # -slack_max takes the timer's user unit, the picosecond
     set paths {}
     foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+                        -endpoint_path_count 1 -slack_max $margin] {
       set names {}
       foreach pin [[$path_end path] pins] {
         lappend names [get_full_name $pin]
@@ -389,12 +390,17 @@ proc swap_vt_on_hold_paths {max_rounds margin} {
         dict set candidates [$inst getName] [list [get_cells -of_objects $pin] [$twin getName]]
       }
     }
+    note [format "  round %d: %d paths under %.1f ps at FF" $round [llength $paths] $margin]
+    foreach names $paths {
+      note "    path [lindex $names end] -> [lindex $names 0]"
+    }
     if {[dict size $candidates] == 0} {
       note "  round $round: no cell left to swap"
       break
     }
     dict for {name swap} $candidates {
       lassign $swap cell twin
+      note "    swap $name [get_property $cell ref_name] -> $twin"
       replace_cell $cell [lindex [get_lib_cells */$twin] 0]
       incr swapped
     }
