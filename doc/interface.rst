@@ -189,8 +189,8 @@ reduction. The PEs must keep two rules.
 
 * A tag must not start a new reduction until the result of its previous
   reduction has been transferred on the result port. The contributions of a
-  reduction are therefore the flits of its tag accepted after the previous
-  result of that tag left the hub.
+  reduction are therefore the flits of its tag accepted at or after the edge
+  that transfers the previous result of that tag.
 * All contributions of one reduction carry the same total, from 1 to 31.
 
 Protocol errors
@@ -239,6 +239,8 @@ answered within 2 ``cfg_clk`` cycles after ``cfg_req`` is first high. A read of
 ERROR, FLITS, RESULTS or OPEN_TAGS and a write to ERROR cross to the core
 through a four-phase handshake. At the nominal clock periods they are answered
 within 12 ``cfg_clk`` cycles, or within 2 cycles while the core is in reset.
+The block works at any ratio of the two clock periods. Latencies in cycles
+hold at the nominal periods.
 
 Register map
 ============
@@ -311,7 +313,11 @@ snapshot agree with each other. A snapshot counts all transfers made before
 ``cfg_req`` rises and none made after ``cfg_ack``. OPEN_TAGS and ERROR reflect
 the banks at the moment of capture, so they are exact once all accepted flits
 have reached their banks, for example after ``pe_valid`` has been low on all
-ports for 32 ``clk`` cycles.
+ports for 256 ``clk`` cycles with ``res_ready`` high, at every node depth D: the
+skid buffers, tree nodes and combine stage hold at most 40 + 12(D + 1) flits,
+the banks and the result register at most 17 results, and with ``res_ready``
+high every cycle in which a flit waits for its bank or a result for the port
+moves one of them.
 
 PORT_ENABLE holds a written value from the cycle in which ``cfg_ack`` is high.
 The change reaches ``pe_ready`` within 4 ``clk`` cycles after the ``cfg_clk``
@@ -337,7 +343,9 @@ The hub guarantees the figures below. The testbench reports them as
        ``clk`` after the edge that accepts the last contribution of the
        reduction, without contention. The
        result port is ready, no other flit is ahead of the last contribution
-       in its tree, bank or result queue, and the crossbar grants it at once.
+       in its tree, bank or result queue, no lane of the combine stage waits
+       for its bank, and the crossbar grants it at once. ``latency_cycles``
+       counts to the transfer, one edge later.
    * - Same-tag throughput
      - 16 flits per cycle
      - All 16 ports present one tag in step with totals of 16, the tags
@@ -385,15 +393,17 @@ register or port, or states that the order is free.
    * - Two roots carry flits of different tags for one bank in one cycle.
      - The crossbar grants one per cycle and the others wait. Each bank keeps
        a round-robin pointer over the four combine lanes, and a grant starts
-       the search at the lane after the last one granted to that bank. The
-       sums do not depend on the order.
+       the search at the lane after the last one granted to that bank. After
+       a core reset each bank's search starts at lane 0. The sums do not
+       depend on the order.
    * - ``res_ready`` is held low.
      - The result register holds. The banks stop accepting when their queues
        could overflow, no release is lost, and ``pe_ready`` falls as the
        buffers fill. Traffic resumes when ``res_ready`` rises.
    * - Several banks hold results in one cycle.
      - The result port takes them in round-robin order over the banks,
-       starting at the bank after the last one served. A user must accept
+       starting at the bank after the last one served, and at bank 0 after a
+       core reset. A user must accept
        results of different tags in any order, and results of one tag leave
        in reduction order.
    * - Protocol errors occur in two banks in one cycle.
@@ -414,7 +424,10 @@ register or port, or states that the order is free.
        reset clears the error bits.
    * - A write to ERROR is pending when the configuration domain enters reset.
      - The clear is applied once or not at all, and no ``cfg_ack`` is given. A
-       request still held after the reset is executed as a new request.
+       request still held after the reset is executed as a new request. The
+       configuration domain enters reset by the fifth ``cfg_clk`` edge after
+       ``cfg_rst_n`` falls. A request answered before that edge is answered
+       normally.
    * - A port is disabled while a flit is in its skid buffer.
      - The flit drains and is summed normally.
    * - PORT_ENABLE changes while a PE holds ``pe_valid`` high.

@@ -196,7 +196,8 @@ The latency from edge 0 to ``res_valid`` is therefore 8 cycles against the
 limit of 11 cycles. The margin of 3 cycles leaves room for splitting a stage
 later. Without contention means that the result port is ready, that no other
 flit is ahead of the reduction's last flit in its tree nodes, bank or result
-queue, and that the crossbar grants it at once.
+queue, that no lane of the combine stage waits for its bank, and that the
+crossbar grants it at once.
 
 Skewed data path
 ----------------
@@ -864,7 +865,7 @@ every register below it, so its clock input is taken from the trunk buffer
 whose lead comes closest to that delay. The gates' own trees differ
 in depth, and the early branches get balance buffers. A balance buffer goes
 under its gate, where it runs only while the gate is open, unless the gate's
-enable lacks the setup slack for an earlier clock (60 ps at SS). Each macro clock pin is 25 fF, as much as about
+enable lacks the setup slack for an earlier clock (30 ps at SS). Each macro clock pin is 25 fF, as much as about
 50 flip-flops, so each macro's gated read and write clocks get a dedicated
 buffer beside the macro before the tree is built. The tree builder then
 balances those buffers with the register leaves instead of hanging the macros
