@@ -70,7 +70,7 @@ limit and the frozen outline, which the closure build above meets.
 | routing | M2 to M6 for signals, reserved M7 tracks free | pass; 0 router violations, global route without overflow | sign-off (routing 6 of 6); flow |
 | port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | sign-off |
 | same-tag throughput | 16 flits per cycle | 16.0 | sign-off (bench) |
-| spread throughput | at least 4 flits per cycle | 4.00 (3.65 with the trees in phase, 1.66 at random) | sign-off (bench) |
+| spread throughput | at least 4 flits per cycle | 4.00 with the trees out of phase; **3.65 with the trees in phase, so that the banks release together: missed** (goal `bench_spread_aligned_flits_per_cycle` pending); 1.66 at random | sign-off (bench) |
 | latency without contention | at most 11 cycles | 9 | sign-off (bench) |
 | outline | die fixed at RTL freeze, 36,966 to 36,967 um2 (192.294 x 192.240 um) | 36,966.6 um2 (192.294 x 192.240 um; 37,070 um2 in runs/009) | sign-off (goals 5 of 5) |
 | starting utilization | 46% | 46.2% (the frozen core over the synthesized area with the merge-tree gates) | floorplan stage report |
