@@ -9,11 +9,12 @@ set_clock_uncertainty -setup 100 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # scan_en is high for the whole shift: every flop takes SI and every clock gate is open.
-# The flops' scan-enable pins are held at 1. The clock gates' SE pins stay free, since the
-# timer passes no clock edge through a gate whose SE is held at 1, and scan_en is timed as a
-# port of clk with the other shift inputs below. Before scan insertion there is no scan flop.
+# The clock gates' SE pins stay free, since the timer passes no clock edge through a gate
+# whose SE is held at 1, and scan_en is timed as a port of clk with the other shift inputs
+# below. Before scan insertion there is no scan flop.
 set scan_flop_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 if {[llength $scan_flop_enables] > 0} {
+  # the scan flops' scan-enable pins are held at 1 for the whole shift
   set_case_analysis 1 $scan_flop_enables
 }
 
