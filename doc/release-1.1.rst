@@ -170,8 +170,9 @@ figures below.
   routing cannot move them.
 - **Hold at FF: +5.26 ps** against at least +6 ps, on a scan link from bank
   0's queue slot 2 to bank 1's queue slot 1 (+4.4 ps before the ECO). The
-  ECO's hold swaps find no SLVT cell on it, and a hold buffer needs the
-  ECO's reroute. Detailed routing took 9.1 ps of FF hold from the global
+  ECO's hold search returned no path in this build, since its bound was
+  passed in seconds to a command that takes picoseconds (mended in commit
+  2c13d87, runs/015); a hold buffer needs the ECO's reroute. Detailed routing took 9.1 ps of FF hold from the global
   route's +13.5 ps. Attempts: macro clocks 40 ps ahead of the registers
   (runs/011: the closure build's worst, bank 0's write data, is gone), scan
   chains stitched again by clock leaf (runs/011), the balance on global

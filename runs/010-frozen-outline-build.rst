@@ -158,8 +158,9 @@ figures: setup +10.643 ps (func, SS), hold +4.236 ps (FF) and +25.493 ps
   this build's views are committed (commit f4b7527).
 - Hold at FF: the worst path runs from bank 0's ``update_sum[118]`` through
   a hold buffer and the write-data buffers into its upper macro (+4.2 ps),
-  under the 6 ps kept for the top's flat timing. The ECO's hold swaps found
-  no SLVT cell on it.
+  under the 6 ps kept for the top's flat timing. The ECO's hold search
+  returned no path, since its bound was passed in seconds to a command that
+  takes picoseconds (mended in commit 2c13d87, runs/015).
 
 The project's own checks in the same target passed: xprop, floorplan and
 scan, scan shift, and the power windows::

@@ -114,8 +114,9 @@ clock arrivals on these paths were not read.
 
 Hold at FF. The worst hold path on the extracted database is a scan link
 from bank 0's queue slot 2 (``slot_data[55]``) to bank 1's queue slot 1
-(``slot_tag[4]``), +4.4 ps; the ECO found no SLVT cell on it to swap, and a
-hold buffer there needs the ECO's reroute. The route stage repairs hold to
+(``slot_tag[4]``), +4.4 ps. The ECO's hold search returned no path: its bound
+was passed in seconds to a command that takes picoseconds (mended in commit
+2c13d87, runs/015). A hold buffer there needs the ECO's reroute. The route stage repairs hold to
 16 ps on global route, and detailed routing took 9.1 ps of it at FF
 (+13.5 ps at global route).
 
