@@ -364,7 +364,10 @@ Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain
 *i* runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan
 input of every flip-flop and opens every clock gate through its test enable,
 and it must be held low in functional operation. Shift runs at 10 ns on both
-clocks (mode ``shift``). In the closure build (runs/010) and the release 1.1
+clocks (mode ``shift``). Its constraints (``views/rdh_shift.sdc``) hold the
+scan flip-flops' SE pins at 1 and time ``scan_en`` as a port of ``clk``, so
+that the clock passes the gates and every scan link, chain input and path to
+``scan_out`` is timed. In the closure build (runs/010) and the release 1.1
 build (runs/014) the ``clk`` chains hold 1,375 or 1,376 flip-flops and chain
 15 holds 63.
 

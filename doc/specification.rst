@@ -880,8 +880,10 @@ block.
 Constraints
 ===========
 
-Constraints are written per mode. Mode ``func`` holds ``scan_en`` low, and mode
-``shift`` holds it high with both clocks at 10 ns.
+Constraints are written per mode. Mode ``func`` holds ``scan_en`` low. Mode
+``shift`` holds the scan flip-flops' scan enables high and times ``scan_en`` as
+a port of ``clk``, with both clocks at 10 ns: the timer passes no clock through
+a gate whose test enable is held high, so the gates' test enables stay free.
 
 .. list-table::
    :header-rows: 1
@@ -933,7 +935,8 @@ registers, so the insertion delay of the tree does not eat them. The return
 signals take their interface's figure (``pe_ready`` 450 ps, ``res_ready`` 500
 ps). Minimum input delays are zero, so hold at the input registers is closed
 without credit from outside. The inputs are driven by a BUFx4 and each output
-drives 5 fF. In ``shift`` all ports have 40% of the 10 ns period each way.
+drives 5 fF. In ``shift`` all ports, ``scan_en`` among them, have 40% of the
+10 ns period each way.
 
 Threshold voltage
 =================
