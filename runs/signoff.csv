@@ -16,13 +16,13 @@ rdh,bench_spread_quarter_start_ns,1603.5
 rdh,cell_area_um2,16882.6
 rdh,core_area_um2,35324.1
 rdh,die_area_um2,36966.6
-rdh,excepted_endpoints,228
+rdh,excepted_endpoints,236
 rdh,exceptions,14
-rdh,hold_slack_ns,0.005257
+rdh,hold_slack_ns,0.005288
 rdh,max_delays_ns,11
 rdh,period_ns,1
-rdh,power_mw,40.4807
-rdh,setup_slack_ns,0.005399
+rdh,power_mw,40.4803
+rdh,setup_slack_ns,0.005534
 rdh,synth_cells,98861
-rdh,timed_endpoints,85102
-rdh,wire_length_um,773236
+rdh,timed_endpoints,85418
+rdh,wire_length_um,773234
