@@ -51,9 +51,11 @@ are named by their ``+test`` argument.
        spread at random give about 2.6.
      - medium
      - The rate of four is guaranteed only with the four roots on four banks
-       and totals averaging at least four, and the random-spread rate is
-       reported.
-     - ``throughput`` (spread rate and random-spread rate)
+       and totals averaging at least four, and no two banks releasing in one
+       cycle; with the banks releasing together it is 3.65, a miss of the
+       requirement (runs/015). The random-spread rate is reported.
+     - ``throughput`` (spread rate and random-spread rate), ``spread``
+       (in-phase rate)
    * - R5
      - With clears crossing as toggles, a configuration reset alone returns
        the toggle to 0 and the core clears a new error.

@@ -101,8 +101,8 @@ Density and congestion
 ----------------------
 
 The pictures show where the block is full, which matters for the top's
-routing over it and for any later change. They are from the release 1.1
-build (runs/014) and are made by ``make image``: placement density of the routed design before
+routing over it and for any later change. They are from the release 1.2
+build (runs/015) and are made by ``make image``: placement density of the routed design before
 filler cells on a 4 µm grid, and the congestion of the route stage's global
 route after repair, gcell by gcell, against the capacity that remains after
 the stage's layer adjustments.
@@ -175,8 +175,8 @@ the insertion delay below.
      - SS
      - FF
    * - ``clk`` (20,643 registers)
-     - 344.8 ps (197.2 to 405.1)
-     - 201.1 ps (118.2 to 238.5)
+     - 344.8 ps (197.2 to 405.2)
+     - 201.1 ps (118.2 to 238.6)
    * - ``cfg_clk`` (63 registers)
      - 116.7 ps (44.9 to 132.9)
      - 64.4 ps (25.8 to 73.3)
@@ -190,8 +190,8 @@ the insertion delay below.
 The figures are taken from the routed design with its extraction, one corner
 loaded at a time and without the ports' driving cells, as the Liberty models
 see them. ``make views`` writes them to ``build/rdh/views/rdh_SS_latency.txt``
-and ``rdh_FF_latency.txt``; the ones above come from the release 1.1 build
-(runs/014), after its ECO, whose threshold-voltage swaps touched no clock
+and ``rdh_FF_latency.txt``; the ones above come from the release 1.2 build
+(runs/015), after its ECO, whose threshold-voltage swaps touched no clock
 cell. The spread from the earliest to the latest register is wider than in
 the closure build (324.9 to 388.7 ps at SS there); since runs/011 the branch
 balance leaves the synchronizers' flip-flops on the trunk, ahead of the
@@ -201,7 +201,7 @@ Port timing
 -----------
 
 With these arrivals the plain budgets of ``views/rdh_integration.sdc`` are,
-in ps from the clock edge at the block's clock pin (release 1.1 build):
+in ps from the clock edge at the block's clock pin (release 1.2 build):
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +232,8 @@ in ps from the clock edge at the block's clock pin (release 1.1 build):
 Each is the specification's budget (PE 450 ps, result 500 ps, register
 1.6 ns of their clock's period) moved by the mean register arrival above.
 Sign-off timed the block against the same budgets in both modes and at both
-corners, with setup +5.40 ps at SS and hold +5.26 ps at FF as its worst
-(release 1.1 build, runs/014; +10.64 and +4.24 ps in the closure build).
+corners, with setup +5.53 ps at SS and hold +5.29 ps at FF as its worst
+(release 1.2 build, runs/015; +5.40 and +5.26 ps in release 1.1).
 
 Resets
 ======
@@ -368,7 +368,7 @@ clocks (mode ``shift``). Its constraints (``views/rdh_shift.sdc``) hold the
 scan flip-flops' SE pins at 1 and time ``scan_en`` as a port of ``clk``, so
 that the clock passes the gates and every scan link, chain input and path to
 ``scan_out`` is timed. In the closure build (runs/010) and the release 1.1
-build (runs/014) the ``clk`` chains hold 1,375 or 1,376 flip-flops and chain
+and 1.2 builds (runs/014, runs/015) the ``clk`` chains hold 1,375 or 1,376 flip-flops and chain
 15 holds 63.
 
 The chains are stitched by location after global placement. Each ``clk`` chain
@@ -394,9 +394,10 @@ Estimates and unchecked parts
 =============================
 
 The sign-off DRC checks 80 of the die's 400 windows, the sample that it draws
-by default, so the rest of the die was not checked by it. On the release 1.1
+by default, so the rest of the die was not checked by it. On the release 1.2
 build five draws (the run's own and seeds 21 to 24) covered 247 of the 400
-windows, all passing; 153 windows were in none of them (runs/014). The layout inside
+windows, all passing; 153 windows were in none of them (runs/015; the same
+windows on release 1.1, runs/014). The layout inside
 the macros was not checked, since the stream holds them as empty cells (see
 Hand-off views).
 

@@ -710,7 +710,9 @@ Scan replacement, the clock tree, hold repair and the repair of slew and setup
 add cells after synthesis. The table gives the built figures of the release
 1.1 build (runs/014) beside those of the closure build (runs/010); both are
 fresh-clone ``make signoff`` builds of the frozen RTL. Synthesis, floorplan and
-placement are the same in both; they differ from the clock tree on.
+placement are the same in both; they differ from the clock tree on. The
+release 1.2 build (runs/015) has release 1.1's figures in every row: its
+stages are the same up to detailed routing, and its ECO swaps cells in place.
 
 .. list-table::
    :header-rows: 1

@@ -369,5 +369,15 @@ FF. A dash means the stage did not reach that figure.
      - 0 (80 windows; 247 of 400 in five draws)
      - 108,415; full 42.04 / quarter 16.34 mW (38.9%) / idle 1.36 mW; power_mw 40.48; SIGNOFF FAIL on rebuilt alone, then SIGNOFF PASS in the --release run at d139c54
      - 014
+   * - release 1.2 build
+     - d200ed7, fresh clone beside the locked limits (``make signoff``)
+     - GDS, views, sign-off, 8 threads
+     - +5.53 sign-off (-13.6 extracted before the ECO)
+     - 0
+     - +20.89 SS / +5.29 FF; shift timed on 42,867 endpoints (279 before)
+     - 0
+     - 0 (80 windows; 247 of 400 in five draws)
+     - 108,415; full 42.04 / quarter 16.34 mW (38.9%) / idle 1.36 mW; power_mw 40.48; ECO hold search returned 1 path, 0 cells swapped; SIGNOFF FAIL on rebuilt and the pending key, then SIGNOFF FAIL in the --release run at 285ec40 on the pending in-phase spread goal alone (29 passed)
+     - 015
 
 The bench figures are recorded in record 002 and in the README.
