@@ -52,8 +52,9 @@ are named by their ``+test`` argument.
      - medium
      - The rate of four is guaranteed only with the four roots on four banks
        and totals averaging at least four, and no two banks releasing in one
-       cycle; with the banks releasing together it is 3.65, a miss of the
-       requirement (runs/015). The random-spread rate is reported.
+       cycle; with the banks releasing together it is 3.65 at totals of 16,
+       down to 2.92 at totals of 4, a miss of the requirement (Specification,
+       Throughput; runs/016). The random-spread rate is reported.
      - ``throughput`` (spread rate and random-spread rate), ``spread``
        (in-phase rate)
    * - R5

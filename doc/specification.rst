@@ -321,13 +321,13 @@ The rates below are counted in flits accepted at the PE ports per cycle, with
        takes one result per cycle.
    * - In each cycle the four roots carry tags of four different banks, and
        the totals average at least four.
-     - at least 4 where no two banks release in one cycle; 3.65 where they
-       release together (a miss)
+     - at least 4 where no two banks release in one cycle; below 4 where
+       they release together (a miss): 2.92 at totals of 4, 3.37 at 8, 3.65
+       at 16, 3.82 at 31, at D = 2 (trees in phase, runs/016)
      - Each bank takes one flit per cycle while the results stay within the
        result port's one per cycle. Releases of several banks in one cycle
        stall the banks whose release waits in a queue, and the combine stage
-       with them: with the trees in phase the bench measures 3.65 flits per
-       cycle at totals of 16 (runs/015), below the requirement of four.
+       with them; smaller totals release more often and lose more.
    * - Tags spread over the banks at random.
      - below 4, reported
      - Two lanes for one bank hold the combine stage for a cycle. The planning

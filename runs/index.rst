@@ -379,5 +379,15 @@ FF. A dash means the stage did not reach that figure.
      - 0 (80 windows; 247 of 400 in five draws)
      - 108,415; full 42.04 / quarter 16.34 mW (38.9%) / idle 1.36 mW; power_mw 40.48; ECO hold search returned 1 path, 0 cells swapped; SIGNOFF FAIL on rebuilt and the pending key, then SIGNOFF FAIL in the --release run at 285ec40 on the pending in-phase spread goal alone (29 passed)
      - 015
+   * - spread by total
+     - b430ee4, bench default total changed in a scratch clone
+     - bench only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - in phase 2.92 / 3.37 / 3.65 / 3.82 flits per cycle at totals 4 / 8 / 16 / 31
+     - 016
 
 The bench figures are recorded in record 002 and in the README.

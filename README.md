@@ -91,7 +91,7 @@ limit and the frozen outline, which the closure build above meets.
 | routing | M2 to M6 for signals, reserved M7 tracks free | pass; 0 router violations, global route without overflow | sign-off (routing 6 of 6); flow |
 | port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | sign-off |
 | same-tag throughput | 16 flits per cycle | 16.0 | sign-off (bench) |
-| spread throughput | at least 4 flits per cycle | 4.00 with the trees out of phase; **3.65 with the trees in phase, so that the banks release together: missed** (goal `bench_spread_aligned_flits_per_cycle` pending); 1.66 at random | sign-off (bench) |
+| spread throughput | at least 4 flits per cycle | 4.00 at totals of 16 with the trees out of phase; **with the trees in phase, so that the banks release together, 3.65 at totals of 16, down to 2.92 at totals of 4: missed** (goal `bench_spread_aligned_flits_per_cycle` pending; figures by total in the specification, Throughput); 1.66 at random | sign-off (bench) |
 | latency without contention | at most 11 cycles | 9 (counted to the transfer; `res_valid` rises one edge earlier) | sign-off (bench) |
 | outline | die fixed at RTL freeze, 36,966 to 36,967 um2 (192.294 x 192.240 um) | 36,966.6 um2 (192.294 x 192.240 um) | sign-off (goals) |
 | starting utilization | 46% | 46.2% (the frozen core over the synthesized area with the merge-tree gates) | floorplan stage report |
@@ -144,8 +144,9 @@ setup and 42,856 for hold (279 and 276 before), and passes at SS and FF.
 Missed, and open:
 
 - spread throughput with the trees in phase, so that the banks release
-  together: 3.65 flits per cycle against the requirement's four (pending
-  row in `signoff/pending`). A bank holds four results counting the flits in
+  together: 3.65 flits per cycle at totals of 16, down to 2.92 at totals of
+  4, against the requirement's four (runs/016; pending row in
+  `signoff/pending`). A bank holds four results counting the flits in
   its pipeline, and the bench's stalled-fill check fixes that count; eight
   queue slots reached 4.00 in a bench run but held 19 flits with the result
   port stalled, where the bench requires 15 (runs/015);
@@ -265,7 +266,8 @@ without the window reports and on a missing sign-off report).
 ## Open work
 
 - Spread throughput where the banks release together: 3.65 flits per cycle
-  against four (Status, runs/015, `signoff/pending`). No mend was found that
+  at totals of 16, down to 2.92 at totals of 4, against four (Status,
+  runs/016, `signoff/pending`). No mend was found that
   keeps a bank at four results with the result port stalled.
 - Release 1.1 targets still missed in the release 1.2 build (Status and
   doc/release-1.1.rst): setup before the ECO, hold at FF, full-load power by
