@@ -125,6 +125,14 @@ module rdh
   logic [4*TOTAL_W-1:0] lane_total;
   logic [4*WEIGHT_W-1:0] lane_weight;
   logic [4*DATA_W-1:0] lane_data;
+  logic lane_load;
+  logic [3:0] combine1_valid;
+  logic [3:0] next_lane_valid;
+  logic [4*TAG_W-1:0] next_lane_tag;
+  logic [4*TOTAL_W-1:0] next_lane_total;
+  logic [4*WEIGHT_W-1:0] next_lane_weight;
+  logic [3:0] lane_release;
+  logic [BANKS-1:0][3:0] bank_lane_release;
 
   rdh_combine u_combine (
     .clk(clk),
@@ -141,8 +149,22 @@ module rdh
     .lane_total(lane_total),
     .lane_weight(lane_weight),
     .lane_data(lane_data),
-    .lane_taken(lane_taken)
+    .lane_taken(lane_taken),
+    .lane_load(lane_load),
+    .combine1_valid(combine1_valid),
+    .next_lane_valid(next_lane_valid),
+    .next_lane_tag(next_lane_tag),
+    .next_lane_total(next_lane_total),
+    .next_lane_weight(next_lane_weight)
   );
+
+  // Only the bank of a lane's tag predicts a release for it.
+  always_comb begin
+    lane_release = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      lane_release = lane_release | bank_lane_release[b];
+    end
+  end
 
   // crossbar to the banks
   logic [BANKS-1:0] bank_in_valid;
@@ -151,6 +173,7 @@ module rdh
   logic [BANKS*TOTAL_W-1:0] bank_in_total;
   logic [BANKS*WEIGHT_W-1:0] bank_in_weight;
   logic [BANKS*DATA_W-1:0] bank_in_data;
+  logic [BANKS-1:0] bank_in_release;
 
   rdh_crossbar u_crossbar (
     .clk(clk),
@@ -161,13 +184,15 @@ module rdh
     .lane_total(lane_total),
     .lane_weight(lane_weight),
     .lane_data(lane_data),
+    .lane_release(lane_release),
     .lane_taken(lane_taken),
     .bank_ready(bank_in_ready),
     .bank_valid(bank_in_valid),
     .bank_tag(bank_in_tag),
     .bank_total(bank_in_total),
     .bank_weight(bank_in_weight),
-    .bank_data(bank_in_data)
+    .bank_data(bank_in_data),
+    .bank_release(bank_in_release)
   );
 
   // accumulation banks
@@ -182,7 +207,7 @@ module rdh
   logic [BANKS*TAG_W-1:0] error_tag;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    rdh_bank u_bank (
+    rdh_bank #(.BANK(b)) u_bank (
       .clk(clk),
       .rst(rst),
       .test_enable(scan_en),
@@ -192,6 +217,16 @@ module rdh
       .in_total(bank_in_total[b*TOTAL_W +: TOTAL_W]),
       .in_weight(bank_in_weight[b*WEIGHT_W +: WEIGHT_W]),
       .in_data(bank_in_data[b*DATA_W +: DATA_W]),
+      .in_release(bank_in_release[b]),
+      .lane_load(lane_load),
+      .combine1_valid(combine1_valid),
+      .next_lane_valid(next_lane_valid),
+      .next_lane_tag(next_lane_tag),
+      .next_lane_total(next_lane_total),
+      .next_lane_weight(next_lane_weight),
+      .lane_valid(lane_valid),
+      .lane_tag(lane_tag),
+      .lane_release(bank_lane_release[b]),
       .out_valid(bank_out_valid[b]),
       .out_tag(bank_out_tag[b*TAG_W +: TAG_W]),
       .out_data(bank_out_data[b*DATA_W +: DATA_W]),

@@ -1,5 +1,8 @@
 module rdh_bank
   import rdh_pkg::*;
+#(
+  parameter int BANK = 0
+)
 (
   input  logic                clk,
   input  logic                rst,
@@ -10,6 +13,16 @@ module rdh_bank
   input  logic [TOTAL_W-1:0]  in_total,
   input  logic [WEIGHT_W-1:0] in_weight,
   input  logic [DATA_W-1:0]   in_data,
+  input  logic                in_release,
+  input  logic                lane_load,
+  input  logic [3:0]          combine1_valid,
+  input  logic [3:0]          next_lane_valid,
+  input  logic [4*TAG_W-1:0]  next_lane_tag,
+  input  logic [4*TOTAL_W-1:0] next_lane_total,
+  input  logic [4*WEIGHT_W-1:0] next_lane_weight,
+  input  logic [3:0]          lane_valid,
+  input  logic [4*TAG_W-1:0]  lane_tag,
+  output logic [3:0]          lane_release,
   output logic                out_valid,
   output logic [TAG_W-1:0]    out_tag,
   output logic [DATA_W-1:0]   out_data,
@@ -32,11 +45,13 @@ module rdh_bank
   logic [WEIGHT_W-1:0] input_weight;
   logic [DATA_W-1:0]   input_data;
   logic [ENTRY_W-1:0]  input_entry;
+  logic                input_release;
 
   logic [TAG_W-1:0]    read_tag;
   logic [WEIGHT_W-1:0] read_weight;
   logic [DATA_W-1:0]   read_data;
   logic [ENTRY_W-1:0]  read_entry;
+  logic                read_release;
   logic                read_zero_total;
   logic                read_over_total;
   logic [TOTAL_W-1:0]  read_open_remaining;
@@ -51,6 +66,7 @@ module rdh_bank
   logic                update_close;
   logic                update_zero_total;
   logic                update_weight_over;
+  logic                update_predicted;
 
   logic [DATA_W-1:0]   writeback_sum;
   logic [DATA_W-1:0]   macro_data;
@@ -95,6 +111,7 @@ module rdh_bank
     input_total <= in_total;
     input_weight <= in_weight;
     input_data <= in_data;
+    input_release <= in_release;
   end
 
   assign input_entry = input_tag[TAG_W-1:2];
@@ -127,6 +144,7 @@ module rdh_bank
     read_tag <= input_tag;
     read_weight <= input_weight;
     read_data <= input_data;
+    read_release <= input_release;
     read_zero_total <= input_total == '0;
     read_over_total <= input_weight > input_total;
     read_open_remaining <= input_total - input_weight;
@@ -209,6 +227,7 @@ module rdh_bank
     update_close <= !entry_closed && release_next;
     update_zero_total <= read_zero_total;
     update_weight_over <= weight_over;
+    update_predicted <= read_release;
   end
 
   // write-back register
@@ -327,16 +346,91 @@ module rdh_bank
   assign out_tag = queue_empty ? update_tag : queue_tag[queue_read_pointer];
   assign out_data = queue_empty ? update_sum : queue_data[queue_read_pointer];
 
-  // credit
-  // Every flit in the input and read registers and every release in the
-  // update register holds a queue slot, so a stalled result port never drops
-  // a release.
-  logic [2:0] queue_free;
-  logic [2:0] pipeline_flits;
+  // release prediction
+  // At each advance of the combine stage the bank predicts, for each flit
+  // that enters a lane with a tag of this bank, whether the flit will
+  // release a sum. One count read serves the lowest lane of those flits: it
+  // applies the update rule to the remaining count as it stands, and it
+  // predicts a release whenever a flit ahead of it may still change that
+  // count: one in the input or read register, one in a lane now (an advance
+  // takes every lane), or another flit entering the lanes with the same tag.
+  // Any other flit of this bank in the same advance is predicted to release.
+  // The lowest lane is chosen among the combine-1 flits, before the merges:
+  // a merge only folds a higher lane into a lower one with the same tag, so
+  // that lane enters the lanes, and the count read starts from flip-flops.
+  logic [3:0]          lane_candidate;
+  logic [3:0]          combine1_candidate;
+  logic [3:0]          lane_first;
+  logic [TAG_W-1:0]    first_tag;
+  logic [TOTAL_W-1:0]  first_total;
+  logic [WEIGHT_W-1:0] first_weight;
+  logic [ENTRY_W-1:0]  first_entry;
+  logic [TOTAL_W-1:0]  first_count;
+  logic [3:0]          first_lane_match;
+  logic [3:0]          first_next_match;
+  logic                first_ahead;
+  logic                first_reaches;
+  logic [3:0]          lane_predicted;
+  logic                lane_release_clk;
 
-  assign queue_free = 3'(QUEUE_DEPTH) - queue_count;
-  assign pipeline_flits = 3'(input_valid) + 3'(read_valid) + 3'(release_pending);
-  assign in_ready = queue_free > pipeline_flits;
+  for (genvar l = 0; l < 4; l++) begin : g_candidate
+    assign combine1_candidate[l] = combine1_valid[l] && next_lane_tag[TAG_W*l +: 2] == 2'(BANK);
+    assign lane_candidate[l] = next_lane_valid[l] && next_lane_tag[TAG_W*l +: 2] == 2'(BANK);
+  end
+
+  assign lane_first = combine1_candidate & ~(combine1_candidate - 4'd1);
+
+  always_comb begin
+    first_tag = '0;
+    first_total = '0;
+    first_weight = '0;
+    for (int l = 0; l < 4; l++) begin
+      first_tag = first_tag | (next_lane_tag[TAG_W*l +: TAG_W] & {TAG_W{lane_first[l]}});
+      first_total = first_total | (next_lane_total[TOTAL_W*l +: TOTAL_W] & {TOTAL_W{lane_first[l]}});
+      first_weight = first_weight | (next_lane_weight[WEIGHT_W*l +: WEIGHT_W] & {WEIGHT_W{lane_first[l]}});
+    end
+  end
+
+  assign first_entry = first_tag[TAG_W-1:2];
+  assign first_count = remaining[first_entry];
+
+  for (genvar m = 0; m < 4; m++) begin : g_match
+    assign first_lane_match[m] = lane_valid[m] && lane_tag[TAG_W*m +: TAG_W] == first_tag;
+    assign first_next_match[m] = next_lane_valid[m] && !lane_first[m] && next_lane_tag[TAG_W*m +: TAG_W] == first_tag;
+  end
+
+  assign first_ahead = (input_valid && input_entry == first_entry) || (read_valid && read_entry == first_entry) || (|first_lane_match) || (|first_next_match);
+  assign first_reaches = first_total == '0 || (first_count == '0 ? first_weight >= first_total : first_weight >= first_count);
+  assign lane_predicted = lane_candidate & (~lane_first | {4{first_ahead || first_reaches}});
+
+  rdh_clock_gate u_gate_lane_release (
+    .clk(clk),
+    .enable((lane_load && (|next_lane_valid)) || rst),
+    .test_enable(test_enable),
+    .gated_clk(lane_release_clk)
+  );
+
+  always_ff @(posedge lane_release_clk) begin
+    if (rst) begin
+      lane_release <= '0;
+    end else begin
+      lane_release <= lane_predicted;
+    end
+  end
+
+  // credit
+  // The queue keeps a slot for every release held or predicted: in the
+  // queue, in the update register, and for each flit in the input and read
+  // registers predicted to release. A flit is taken while a slot is left
+  // over, or while every slot is reserved but no lane flit of this bank is
+  // predicted to release. A stalled result port therefore never drops a
+  // release, and a bank holds at most four results.
+  logic [2:0] releases_held;
+  logic       lane_releases;
+
+  assign releases_held = queue_count + 3'(release_pending) + 3'(read_valid && read_release) + 3'(input_valid && input_release);
+  assign lane_releases = |(lane_valid & lane_release);
+  assign in_ready = releases_held < 3'(QUEUE_DEPTH) || (releases_held == 3'(QUEUE_DEPTH) && !lane_releases);
 
   // checks start after two cycles of reset, since the state and the reset
   // synchronizer's own output are arbitrary before that
@@ -353,7 +447,8 @@ module rdh_bank
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !in_valid || in_ready);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !out_pop || out_valid);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !release_pending || queue_count < 3'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst || !checks_enabled) 4'(queue_count) + 4'(pipeline_flits) <= 4'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_enabled) releases_held <= 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_enabled) !(update_valid && update_release) || update_predicted);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !read_valid || update_error || entry_closed || read_weight <= count_current);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !read_valid || update_error || !entry_closed || !read_over_total);
 

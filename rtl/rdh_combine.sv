@@ -17,7 +17,14 @@ module rdh_combine
   output logic [4*TOTAL_W-1:0] lane_total,
   output logic [4*WEIGHT_W-1:0] lane_weight,
   output logic [4*DATA_W-1:0] lane_data,
-  input  logic [3:0] lane_taken
+  input  logic [3:0] lane_taken,
+
+  output logic lane_load,
+  output logic [3:0] combine1_valid,
+  output logic [3:0] next_lane_valid,
+  output logic [4*TAG_W-1:0] next_lane_tag,
+  output logic [4*TOTAL_W-1:0] next_lane_total,
+  output logic [4*WEIGHT_W-1:0] next_lane_weight
 );
 
   logic [3:0] first_valid;
@@ -212,6 +219,16 @@ module rdh_combine
     for (genvar j = 0; j < LANES; j++) begin : g_word
       assign lane_data[DATA_W*l + LANE_W*j +: LANE_W] = second_op0[l][LANE_W*j +: LANE_W] + second_op1[l][LANE_W*j +: LANE_W];
     end
+  end
+
+  // the flits that the lanes load at the next advance, for the banks' release prediction
+  assign lane_load = advance;
+  assign combine1_valid = first_valid;
+  assign next_lane_valid = next_second_valid;
+  for (genvar l = 0; l < 4; l++) begin : g_next
+    assign next_lane_tag[TAG_W*l +: TAG_W] = first_tag[l];
+    assign next_lane_total[TOTAL_W*l +: TOTAL_W] = first_total[l];
+    assign next_lane_weight[WEIGHT_W*l +: WEIGHT_W] = next_second_weight[l];
   end
 
   // checks start after two cycles of reset, since the state and the reset

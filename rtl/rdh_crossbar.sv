@@ -10,6 +10,7 @@ module rdh_crossbar
   input  logic [4*TOTAL_W-1:0] lane_total,
   input  logic [4*WEIGHT_W-1:0] lane_weight,
   input  logic [4*DATA_W-1:0] lane_data,
+  input  logic [3:0] lane_release,
   output logic [3:0] lane_taken,
 
   input  logic [3:0] bank_ready,
@@ -17,7 +18,8 @@ module rdh_crossbar
   output logic [4*TAG_W-1:0] bank_tag,
   output logic [4*TOTAL_W-1:0] bank_total,
   output logic [4*WEIGHT_W-1:0] bank_weight,
-  output logic [4*DATA_W-1:0] bank_data
+  output logic [4*DATA_W-1:0] bank_data,
+  output logic [3:0] bank_release
 );
 
   logic [3:0][1:0] pointer;
@@ -61,6 +63,7 @@ module rdh_crossbar
     bank_total = '0;
     bank_weight = '0;
     bank_data = '0;
+    bank_release = '0;
     for (int b = 0; b < BANKS; b++) begin
       bank_valid[b] = |grant[b];
       for (int l = 0; l < 4; l++) begin
@@ -69,6 +72,7 @@ module rdh_crossbar
         bank_total[TOTAL_W*b +: TOTAL_W] = bank_total[TOTAL_W*b +: TOTAL_W] | (lane_total[TOTAL_W*l +: TOTAL_W] & {TOTAL_W{grant[b][l]}});
         bank_weight[WEIGHT_W*b +: WEIGHT_W] = bank_weight[WEIGHT_W*b +: WEIGHT_W] | (lane_weight[WEIGHT_W*l +: WEIGHT_W] & {WEIGHT_W{grant[b][l]}});
         bank_data[DATA_W*b +: DATA_W] = bank_data[DATA_W*b +: DATA_W] | (lane_data[DATA_W*l +: DATA_W] & {DATA_W{grant[b][l]}});
+        bank_release[b] = bank_release[b] | (lane_release[l] & grant[b][l]);
       end
     end
   end

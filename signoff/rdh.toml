@@ -15,6 +15,14 @@ gds = "build/rdh/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Spread traffic with the banks releasing together, at totals of 16 and 4: the
+# run fails below four flits per cycle, so a mutant that only lowers that rate
+# is caught (the main bench reports the rate as a figure).
+[[extra_bench]]
+top = "rdh_spread_tb"
+files = ["tests/rdh_spread_tb.sv"]
+plusargs = ["+total=16", "+total=4 +seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rdh_func.sdc"]
