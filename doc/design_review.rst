@@ -7,7 +7,7 @@ through it. Each row gives a fault with its failing case, its severity, the fix
 adopted or the reason for none, and the test or run that covers it. Rows R13 to
 R17 were found in a second check of the revised architecture, and rows R18 to
 R25 in a check of the port group and tree clock gates before their RTL was
-written. Testbench runs
+written, and rows R26 to R28 in a check of the banks' release prediction. Testbench runs
 are named by their ``+test`` argument.
 
 .. list-table::
@@ -51,10 +51,12 @@ are named by their ``+test`` argument.
        spread at random give about 2.6.
      - medium
      - The rate of four is guaranteed only with the four roots on four banks
-       and totals averaging at least four, and no two banks releasing in one
-       cycle; with the banks releasing together it is 3.65 at totals of 16,
-       down to 2.92 at totals of 4, a miss of the requirement (Specification,
-       Throughput; runs/016). The random-spread rate is reported.
+       and totals averaging at least four, and no bank meeting a fifth release
+       with four waiting. Each bank predicts which flits release, so flits
+       that release nothing pass while its releases wait (Specification,
+       Result queue and credit rule); with the banks releasing together the
+       bench measures 4.00 at totals of 4 to 31 (runs/017). The random-spread
+       rate is reported.
      - ``throughput`` (spread rate and random-spread rate), ``spread``
        (in-phase rate)
    * - R5
@@ -219,3 +221,33 @@ are named by their ``+test`` argument.
      - low
      - None. The terms are redundant for test by construction.
      - none (no ATPG is run)
+   * - R26
+     - A flit of tag 6 is predicted not to release from a remaining count of
+       3 while a flit of tag 6 with weight 2 sits in the bank's read
+       register; that flit leaves 1, the predicted flit of weight 1 releases,
+       and with four releases held the queue overflows.
+     - high
+     - A flit of the same entry in the input or read register, a flit of the
+       same tag in a combine-2 lane, or another entering flit with the same
+       tag makes the prediction a release.
+     - assertion in every run (every release was predicted, no bank holds
+       more than four); ``directed`` (same-tag flits 1 to 4 update cycles
+       apart); ``random``
+   * - R27
+     - Lanes 0 and 1 enter with one tag (no merge rule joins lanes 0 and 1),
+       and the bank's round robin grants lane 1 first, so lane 0 meets a
+       count that lane 1 changed.
+     - high
+     - As R26: another entering flit with the same tag makes the prediction a
+       release.
+     - assertion in every run (no run aims at this case)
+   * - R28
+     - The count read is chosen by the combine-2 valid bits, which come after
+       the merge compares, and the read misses the clock (placement slack
+       -124 ps, runs/017).
+     - medium
+     - The lane is chosen among the combine-1 flits. A merge only folds a
+       higher lane into a lower one with the same tag, so the lowest
+       combine-1 flit of a bank enters the lanes, and the read starts from
+       flip-flops.
+     - placement slack +2.96 ps (runs/017); assertion in every run

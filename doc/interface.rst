@@ -351,18 +351,17 @@ The hub guarantees the figures below. The testbench reports them as
      - All 16 ports present one tag in step with totals of 16, the tags
        rotate over 16 tags, and ``res_ready`` is high.
    * - Spread throughput
-     - at least 4 flits per cycle where no two banks release a sum in one
-       cycle; below 4 where banks release together, which misses the
-       requirement
+     - at least 4 flits per cycle while no bank meets a fifth release with
+       four waiting for the result port
      - In each cycle the four tree roots carry tags of four different banks
        (for example one port per tree), the totals average at least four,
-       and ``res_ready`` is high. A bank whose release has to wait in its
-       result queue refuses flits, because the credit rule keeps a queue slot
-       for every flit in its pipeline, and the combine stage then stops all
-       four lanes. With the trees in phase, so that the banks release
-       together, the run +test=spread measures 3.65 flits per cycle at totals
-       of 16 (figure ``spread_aligned_flits_per_cycle``, runs/015), and 4.00
-       with the trees out of phase (``spread_flits_per_cycle``).
+       and ``res_ready`` is high. A bank whose releases wait for the result
+       port still takes flits that release nothing, so banks that release
+       together do not slow the ports. The run +test=spread measures 4.00
+       flits per cycle with the trees 16 cycles apart
+       (``spread_flits_per_cycle``) and with the trees in phase, so that the
+       banks release together (``spread_aligned_flits_per_cycle``), at totals
+       of 16 (runs/017).
    * - Random spread
      - none, reported
      - Tags spread over the banks at random give a lower rate, which the

@@ -321,13 +321,13 @@ The rates below are counted in flits accepted at the PE ports per cycle, with
        takes one result per cycle.
    * - In each cycle the four roots carry tags of four different banks, and
        the totals average at least four.
-     - at least 4 where no two banks release in one cycle; below 4 where
-       they release together (a miss): 2.92 at totals of 4, 3.37 at 8, 3.65
-       at 16, 3.82 at 31, at D = 2 (trees in phase, runs/016)
+     - at least 4 while no bank meets a fifth release with four waiting
      - Each bank takes one flit per cycle while the results stay within the
-       result port's one per cycle. Releases of several banks in one cycle
-       stall the banks whose release waits in a queue, and the combine stage
-       with them; smaller totals release more often and lose more.
+       result port's one per cycle. When banks release together, a bank
+       whose releases wait in its queue still takes flits that release
+       nothing (see the credit rule). At D = 2 the bench measures 4.00 at
+       totals of 4, 8, 16 and 31, with the trees in phase and 16 cycles
+       apart (runs/017).
    * - Tags spread over the banks at random.
      - below 4, reported
      - Two lanes for one bank hold the combine stage for a cycle. The planning
@@ -411,20 +411,38 @@ Each bank has a result queue of four entries (tag and sum, 137 bits each). The
 queue is bypassed when it is empty, so a release can go from the update
 register straight to the result register.
 
-A bank accepts a flit only when the free slots of its queue exceed the number
-of flits in its pipeline. The flits in the pipeline are those in the input and
-read registers and a release in the update register that has not yet been
-queued. The rule is evaluated from registered state, so the crossbar sees it
-early in the cycle. Any flit can cause a release, so the count covers the worst
-case. It includes the flit being accepted through the strict inequality, and no
-release is lost even when ``res_ready`` is held low until the queue fills. An
-assertion checks that the queue never overflows.
+At each advance of the combine stage a bank predicts, for every flit that
+enters a combine-2 lane with a tag of this bank, whether the flit will release
+a sum. The bank reads the remaining count of the entry of the lowest such lane
+(one 128-to-1 count read per bank) and applies the update rule to it: a total
+of zero, a weight at or above the total on a closed entry, or a weight at or
+above the remaining count on an open entry is a release. The prediction is a
+release as well whenever a flit ahead may still change that count: a flit of
+the same entry in the bank's input or read register, a flit of the same tag in
+a combine-2 lane (an advance takes every lane), or another entering flit with
+the same tag. Any other flit of this bank in the same advance is predicted to
+release. The prediction is one flip-flop per lane in each bank and travels with
+the flit through the crossbar and the input and read registers. It is never
+below the outcome: no flit can pass a predicted flit, so the count that it
+meets in its update cycle is the one read at the advance, unless a flit ahead
+of it was counted above. An assertion checks that every release was predicted.
 
-The queue depth follows from the rule. With flits in the input and read
-registers and a release in the update register, the rule needs four free slots
-to accept another, so a depth of four is the smallest that lets a bank accept
-one flit per cycle. The queue then stays empty through the bypass while the
-result port is ready.
+The releases that a bank holds are the results in its queue, a release in the
+update register that has not yet been queued, and the flits in the input and
+read registers predicted to release. A bank accepts a flit while it holds fewer
+than four releases, or while it holds four and no combine-2 lane with a tag of
+this bank holds a flit predicted to release. The rule is evaluated from
+registered state, so the crossbar sees it early in the cycle. A bank therefore
+never holds more than four results, no release is lost even when ``res_ready``
+is held low until the queues fill, and flits that release nothing pass while
+a queue drains. An assertion checks that a bank never holds more than four
+releases.
+
+The queue depth of four holds the releases of the four ports of one tree that
+end their reductions together, while the result port serves the other banks in
+turn. Flits that release nothing pass meanwhile, so the spread rate stays at
+four flits per cycle when all four banks release at once (runs/017). With the
+result port stalled, a bank fills with four results.
 
 Result port
 -----------
@@ -683,7 +701,11 @@ cells), and the adders are mapped without the kit's adder cells for speed.
 D = 2 is the smallest depth at which a node merges (see Node rule); D = 1 gives
 79,876 cells and D = 4 gives 115,188, so no depth comes near the 50,000 placed
 cells of the first plan, and the planned size was corrected rather than the
-function cut. The locked planning figure is 100,000 synthesized cells.
+function cut. The locked planning figure is 100,000 synthesized cells. The
+banks' release prediction (see Result queue and credit rule) adds 24
+flip-flops, four clock gates and four count reads, and the RTL with it
+synthesizes to 103,607 cells (runs/017); the size limit of sign-off is 1.5
+times the planning figure.
 
 The core is square and sized from the synthesized cell area and the macro area
 at a starting utilization of 46%::

@@ -389,5 +389,15 @@ FF. A dash means the stage did not reach that figure.
      - -
      - in phase 2.92 / 3.37 / 3.65 / 3.82 flits per cycle at totals 4 / 8 / 16 / 31
      - 016
+   * - release prediction
+     - 261914c (attempts in scratch clones of b430ee4)
+     - bench; synthesis and placement; ``make signoff`` of a fresh clone
+     - +2.96 at placement (-123.96 for the draft)
+     - 0 at placement
+     - -
+     - -
+     - -
+     - 103,607 synthesized; in phase 4.00 flits per cycle at totals 4 to 31
+     - 017
 
 The bench figures are recorded in record 002 and in the README.
