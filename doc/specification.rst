@@ -427,16 +427,21 @@ below the outcome: no flit can pass a predicted flit, so the count that it
 meets in its update cycle is the one read at the advance, unless a flit ahead
 of it was counted above. An assertion checks that every release was predicted.
 
-The releases that a bank holds are the results in its queue, a release in the
-update register that has not yet been queued, and the flits in the input and
-read registers predicted to release. A bank accepts a flit while it holds fewer
-than four releases, or while it holds four and no combine-2 lane with a tag of
-this bank holds a flit predicted to release. The rule is evaluated from
-registered state, so the crossbar sees it early in the cycle. A bank therefore
-never holds more than four results, no release is lost even when ``res_ready``
-is held low until the queues fill, and flits that release nothing pass while
-a queue drains. An assertion checks that a bank never holds more than four
-releases.
+A bank counts the releases that it holds: the results in its queue and the
+flits in its input, read and update registers predicted to release (a release
+in the update register was always predicted). The count is a register. It
+rises when a flit predicted to release is taken, and falls when a result
+leaves for the result port and when a flit predicted to release leaves the
+update register without a release. Two flip-flops beside it tell the crossbar
+whether fewer than four releases are held, or exactly four. The crossbar lets
+a bank take a flit while fewer than four are held, or while four are held and
+no combine-2 lane with a tag of this bank holds a flit predicted to release.
+The crossbar forms this from flip-flops alone, so the grant starts early in
+the cycle. A bank therefore never holds more than four results, no release is
+lost even when ``res_ready`` is held low until the queues fill, and flits that
+release nothing pass while a queue drains. Assertions check the count against
+the queue and the pipeline registers in every cycle, and that a flit is taken
+only under this rule.
 
 The queue depth of four holds the releases of the four ports of one tree that
 end their reductions together, while the result port serves the other banks in

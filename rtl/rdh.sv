@@ -131,7 +131,6 @@ module rdh
   logic [4*TAG_W-1:0] next_lane_tag;
   logic [4*TOTAL_W-1:0] next_lane_total;
   logic [4*WEIGHT_W-1:0] next_lane_weight;
-  logic [3:0] lane_release;
   logic [BANKS-1:0][3:0] bank_lane_release;
 
   rdh_combine u_combine (
@@ -158,17 +157,10 @@ module rdh
     .next_lane_weight(next_lane_weight)
   );
 
-  // Only the bank of a lane's tag predicts a release for it.
-  always_comb begin
-    lane_release = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      lane_release = lane_release | bank_lane_release[b];
-    end
-  end
-
   // crossbar to the banks
   logic [BANKS-1:0] bank_in_valid;
-  logic [BANKS-1:0] bank_in_ready;
+  logic [BANKS-1:0] bank_credit_any;
+  logic [BANKS-1:0] bank_credit_quiet;
   logic [BANKS*TAG_W-1:0] bank_in_tag;
   logic [BANKS*TOTAL_W-1:0] bank_in_total;
   logic [BANKS*WEIGHT_W-1:0] bank_in_weight;
@@ -184,9 +176,10 @@ module rdh
     .lane_total(lane_total),
     .lane_weight(lane_weight),
     .lane_data(lane_data),
-    .lane_release(lane_release),
     .lane_taken(lane_taken),
-    .bank_ready(bank_in_ready),
+    .bank_credit_any(bank_credit_any),
+    .bank_credit_quiet(bank_credit_quiet),
+    .bank_lane_release(bank_lane_release),
     .bank_valid(bank_in_valid),
     .bank_tag(bank_in_tag),
     .bank_total(bank_in_total),
@@ -212,7 +205,8 @@ module rdh
       .rst(rst),
       .test_enable(scan_en),
       .in_valid(bank_in_valid[b]),
-      .in_ready(bank_in_ready[b]),
+      .credit_any(bank_credit_any[b]),
+      .credit_quiet(bank_credit_quiet[b]),
       .in_tag(bank_in_tag[b*TAG_W +: TAG_W]),
       .in_total(bank_in_total[b*TOTAL_W +: TOTAL_W]),
       .in_weight(bank_in_weight[b*WEIGHT_W +: WEIGHT_W]),

@@ -8,7 +8,8 @@ module rdh_bank
   input  logic                rst,
   input  logic                test_enable,
   input  logic                in_valid,
-  output logic                in_ready,
+  output logic                credit_any,
+  output logic                credit_quiet,
   input  logic [TAG_W-1:0]    in_tag,
   input  logic [TOTAL_W-1:0]  in_total,
   input  logic [WEIGHT_W-1:0] in_weight,
@@ -419,18 +420,44 @@ module rdh_bank
   end
 
   // credit
-  // The queue keeps a slot for every release held or predicted: in the
-  // queue, in the update register, and for each flit in the input and read
-  // registers predicted to release. A flit is taken while a slot is left
-  // over, or while every slot is reserved but no lane flit of this bank is
-  // predicted to release. A stalled result port therefore never drops a
-  // release, and a bank holds at most four results.
+  // The bank counts the releases that it holds: results in its queue and
+  // flits in the input, read and update registers predicted to release (a
+  // release in the update register was predicted). The count rises when a
+  // flit predicted to release is taken, and falls when a result leaves for
+  // the result port and when a flit predicted to release leaves the update
+  // register without a release. Two flip-flops give the crossbar the rule:
+  // credit_any while fewer than four releases are held, so any flit may be
+  // taken, and credit_quiet while four are held, so only a flit predicted
+  // not to release may be taken. A stalled result port therefore never
+  // drops a release, and a bank holds at most four results.
   logic [2:0] releases_held;
-  logic       lane_releases;
+  logic [2:0] releases_next;
+  logic       held_rise;
+  logic       held_fall;
+  logic       held_clk;
 
-  assign releases_held = queue_count + 3'(release_pending) + 3'(read_valid && read_release) + 3'(input_valid && input_release);
-  assign lane_releases = |(lane_valid & lane_release);
-  assign in_ready = releases_held < 3'(QUEUE_DEPTH) || (releases_held == 3'(QUEUE_DEPTH) && !lane_releases);
+  assign held_rise = in_valid && in_release;
+  assign held_fall = update_valid && update_predicted && !update_release;
+  assign releases_next = releases_held + 3'(held_rise) - 3'(held_fall) - 3'(out_pop);
+
+  rdh_clock_gate u_gate_held (
+    .clk(clk),
+    .enable(held_rise | held_fall | out_pop | rst),
+    .test_enable(test_enable),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (rst) begin
+      releases_held <= '0;
+      credit_any <= 1'b1;
+      credit_quiet <= 1'b0;
+    end else begin
+      releases_held <= releases_next;
+      credit_any <= releases_next < 3'(QUEUE_DEPTH);
+      credit_quiet <= releases_next == 3'(QUEUE_DEPTH);
+    end
+  end
 
   // checks start after two cycles of reset, since the state and the reset
   // synchronizer's own output are arbitrary before that
@@ -444,10 +471,11 @@ module rdh_bank
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst || !checks_enabled) !in_valid || in_ready);
+  assert property (@(posedge clk) disable iff (rst || !checks_enabled) !in_valid || credit_any || (credit_quiet && !in_release));
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !out_pop || out_valid);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !release_pending || queue_count < 3'(QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) releases_held <= 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_enabled) releases_held == queue_count + 3'(update_valid && update_predicted) + 3'(read_valid && read_release) + 3'(input_valid && input_release));
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !(update_valid && update_release) || update_predicted);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !read_valid || update_error || entry_closed || read_weight <= count_current);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !read_valid || update_error || !entry_closed || !read_over_total);

@@ -10,10 +10,11 @@ module rdh_crossbar
   input  logic [4*TOTAL_W-1:0] lane_total,
   input  logic [4*WEIGHT_W-1:0] lane_weight,
   input  logic [4*DATA_W-1:0] lane_data,
-  input  logic [3:0] lane_release,
   output logic [3:0] lane_taken,
 
-  input  logic [3:0] bank_ready,
+  input  logic [3:0] bank_credit_any,
+  input  logic [3:0] bank_credit_quiet,
+  input  logic [3:0][3:0] bank_lane_release,
   output logic [3:0] bank_valid,
   output logic [4*TAG_W-1:0] bank_tag,
   output logic [4*TOTAL_W-1:0] bank_total,
@@ -26,6 +27,23 @@ module rdh_crossbar
   logic [3:0][1:0] next_pointer;
   logic [3:0][3:0] request;
   logic [3:0][3:0] grant;
+  logic [3:0] bank_ready;
+  logic [3:0] lane_release;
+
+  // Only the bank of a lane's tag predicts a release for it.
+  always_comb begin
+    lane_release = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      lane_release = lane_release | bank_lane_release[b];
+    end
+  end
+
+  // A bank takes any flit while it has a free release slot, and with every
+  // slot reserved only while none of the lane flits for it is predicted to
+  // release.
+  for (genvar b = 0; b < BANKS; b++) begin : g_ready
+    assign bank_ready[b] = bank_credit_any[b] || (bank_credit_quiet[b] && !(|(lane_valid & bank_lane_release[b])));
+  end
 
   // requests by bank
   always_comb begin

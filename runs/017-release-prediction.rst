@@ -113,3 +113,66 @@ Build
 placement databases were copied from the scratch clone's build of the same
 RTL and scripts (the stamps compare content, and the stages repeat exactly at
 a fixed thread count), so the run started at the clock-tree stage.
+
+Stage figures of the flow's reports (setup and hold at SS and FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - stage
+     - this build
+     - release 1.2 build (runs/015)
+   * - placement, worst setup
+     - +2.96 ps
+     - +6.25 ps
+   * - clock tree, setup SS worst / total
+     - -98.4 / -51,161 ps
+     - -72.1 / -8,831 ps
+   * - clock tree, hold FF worst
+     - -18.8 ps
+     - -17.6 ps
+   * - global route before repair, setup SS worst / total
+     - -93.9 / -45,578 ps
+     - -99.9 / -15,673 ps
+   * - global route after repair, setup SS worst / total
+     - -29.8 / -88.5 ps
+     - +3.1 / 0 ps
+   * - global route after repair, hold SS / FF
+     - +19.0 / +15.2 ps
+     - +29.7 / +13.5 ps
+
+At the clock-tree stage the worst paths run from bank 3's read register
+through the 128-to-1 count read into the update register and the count
+flip-flops; each count flip-flop now also feeds the prediction's count read.
+After the repair on the global route, the worst path (read with placement
+parasitics on the global-route database, -17.1 ps) is the bank's ready into
+the tree roots: from ``update_release`` through the sum of the held releases
+(seven cells, 194 ps), the crossbar's grant and the combine stage's advance
+to a root entry's clock-gate enable.
+
+Credit from flip-flops
+----------------------
+
+The build of commit 261914c was stopped in detailed routing at 07:40 (the
+first of its router iterations took 35 minutes and the second more than 48,
+against 28 and 39 in runs/015), since its global route after repair missed
+setup on the bank's ready. Two changes to the credit, each in a scratch clone
+of the RTL of commit 261914c, were judged at placement (``make place
+THREADS=6``, beside that build):
+
+- the held releases as a register that rises with a flit predicted to
+  release and falls with a result leaving or a prediction that did not
+  release, in place of the sum: bench 15 of 15, placement -0.26 ps; the
+  worst path then runs from the combine-2 valid bits into the bank and back
+  to the crossbar;
+- as above, with the bank giving the crossbar two flip-flops (fewer than four
+  held; exactly four held) and the crossbar forming each bank's ready from
+  them, the lane valid bits and the banks' prediction bits: bench 15 of 15,
+  coverage 100% of lines and branches, mutants 96.7% and 95.0% by the main
+  bench alone, in-phase spread 4.00, placement +21.87 ps (bank_update +42.1,
+  macro read +114.6 ps), 98,547 placed cells, 10,494 SLVT.
+
+The second is the design that follows commit 261914c, with the OR of the
+banks' prediction bits moved into the crossbar (bench, coverage and the
+in-phase rate of 4.00 repeated on it).
