@@ -707,10 +707,10 @@ D = 2 is the smallest depth at which a node merges (see Node rule); D = 1 gives
 79,876 cells and D = 4 gives 115,188, so no depth comes near the 50,000 placed
 cells of the first plan, and the planned size was corrected rather than the
 function cut. The locked planning figure is 100,000 synthesized cells. The
-banks' release prediction (see Result queue and credit rule) adds 24
-flip-flops, four clock gates and four count reads, and the RTL with it
-synthesizes to 103,607 cells (runs/017); the size limit of sign-off is 1.5
-times the planning figure.
+banks' release prediction and its credit count (see Result queue and credit
+rule) add 48 flip-flops, eight clock gates and four count reads, and the RTL
+with them synthesizes to 102,589 cells (runs/017); the size limit of sign-off
+is 1.5 times the planning figure.
 
 The core is square and sized from the synthesized cell area and the macro area
 at a starting utilization of 46%::

@@ -4,8 +4,8 @@ Release prediction in the banks
 Spread traffic with the four trees in phase missed the requirement of four
 flits per cycle: 3.65 at totals of 16 (runs/015) and 2.92 at totals of 4
 (runs/016). This record gives the attempts on it, each judged by bench runs
-and, for the design kept, by synthesis and placement, and the build of the
-design kept (commit 261914c).
+and, for the designs kept, by synthesis, placement and builds: commit
+261914c (release prediction) and commit 1dea2a4 (credit from flip-flops).
 
 Cause
 -----
@@ -154,7 +154,7 @@ to a root entry's clock-gate enable.
 Credit from flip-flops
 ----------------------
 
-The build of commit 261914c was stopped in detailed routing at 07:40 (the
+The build of commit 261914c was stopped in detailed routing at 07:35 (the
 first of its router iterations took 35 minutes and the second more than 48,
 against 28 and 39 in runs/015), since its global route after repair missed
 setup on the bank's ready. Two changes to the credit, each in a scratch clone
@@ -174,5 +174,25 @@ THREADS=6``, beside that build):
   macro read +114.6 ps), 98,547 placed cells, 10,494 SLVT.
 
 The second is the design that follows commit 261914c, with the OR of the
-banks' prediction bits moved into the crossbar (bench, coverage and the
-in-phase rate of 4.00 repeated on it).
+banks' prediction bits moved into the crossbar: commit 1dea2a4. On its RTL
+the bench, coverage and the extra bench pass, and the sweep of the bench's
+spread total (4, 8, 16 and 31, not committed) gave 4.00 flits per cycle in
+phase and 16 cycles apart at every total, with every bench item passing. It
+synthesizes to 102,589 cells, 20,746 flip-flops and 324 clock gates.
+
+Build of commit 1dea2a4
+-----------------------
+
+``make signoff`` in a fresh clone of commit 1dea2a4 beside the locked
+limits, 8 threads, from 07:35, from synthesis.
+Placement: worst setup +14.79 ps, TNS 0 (groups: bank and combine +14.8,
+tree node and crossbar +55.8, bank update +55.7, macro read +104.9 ps),
+99,042 standard cells, 20,746 flip-flops, 324 clock gates, 10,686 SLVT
+cells (runs/015: +6.25 ps and 15,404 SLVT). The clock-tree stage was running
+when this record was written; the later stages, the sign-off run and the
+release run remain to be done.
+
+CI (``.ci/run`` on fresh clones): 7 passed, 0 failed on commit 261914c and on
+commit 1dea2a4 (function with mutants 96.7% / 95.0% by the main bench alone
+and the tree-node survivor, flow through global placement, early sign-off,
+floorplan check).

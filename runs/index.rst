@@ -391,13 +391,23 @@ FF. A dash means the stage did not reach that figure.
      - 016
    * - release prediction
      - 261914c (attempts in scratch clones of b430ee4)
-     - bench; synthesis and placement; ``make signoff`` of a fresh clone
-     - +2.96 at placement (-123.96 for the draft)
-     - 0 at placement
-     - -
-     - -
+     - global route; detailed route stopped
+     - -29.8 after repair at global route; +2.96 at placement (-123.96 for the draft)
+     - -88.5 at global route
+     - +19.0 SS / +15.2 FF at global route
+     - 0
      - -
      - 103,607 synthesized; in phase 4.00 flits per cycle at totals 4 to 31
+     - 017
+   * - credit from flip-flops
+     - 1dea2a4, fresh clone (``make signoff``, under way)
+     - placement
+     - +14.79 at placement
+     - 0
+     - -
+     - -
+     - -
+     - 102,589 synthesized, 99,042 placed; in phase 4.00 at totals 4 to 31
      - 017
 
 The bench figures are recorded in record 002 and in the README.

@@ -21,19 +21,25 @@ also draws the placement density (`doc/images/rdh_density.png`) and the global
 route's congestion (`doc/images/rdh_congestion.png`) that the integration
 notes show.
 
-## Release prediction (commit 261914c)
+## Release prediction (commits 261914c and 1dea2a4)
 
-Commit 261914c changes the RTL after release 1.2: at each advance of the
+Two RTL changes follow release 1.2. In commit 261914c, at each advance of the
 combine stage each bank predicts which entering flits will release a sum, so
 flits that release nothing pass while its result queue drains, and a bank
-still never holds more than four results (specification, Result queue and
-credit rule). Spread traffic with the banks releasing together now runs at
-4.00 flits per cycle at totals of 4, 8, 16 and 31 in the bench (3.65 at totals
-of 16 in release 1.2), the bench's stalled fill stays at 15 flits, and the
-extra bench `tests/rdh_spread_tb.sv` fails below four flits per cycle.
-Synthesis gives 103,607 cells against 98,869 and placement +2.96 ps of setup
-slack against +6.25 ps (runs/017). The layout of this RTL is not yet built
-to sign-off; the figures under Targets are release 1.2's unless marked.
+still never holds more than four results. In commit 1dea2a4 each bank counts
+its held releases in a register and the crossbar forms the bank's ready from
+flip-flops alone (specification, Result queue and credit rule). Spread
+traffic with the banks releasing together runs at 4.00 flits per cycle at
+totals of 4, 8, 16 and 31 in the bench (3.65 at totals of 16 in release 1.2),
+the bench's stalled fill stays at 15 flits, and the extra bench
+`tests/rdh_spread_tb.sv` fails below four flits per cycle. Commit 1dea2a4
+synthesizes to 102,589 cells against 98,869 (runs/017).
+
+The layout of this RTL is not yet built to sign-off: `make signoff` of a
+fresh clone of commit 1dea2a4 was under way when this commit was made, and
+runs/017 gives the stages that it had reached. The build of commit 261914c
+missed setup on the global route (-29.8 ps after repair), which commit
+1dea2a4 addresses. The figures under Targets are release 1.2's unless marked.
 
 ## Release 1.2
 
@@ -50,7 +56,7 @@ d200ed7), laid out again (record runs/015); the RTL is unchanged:
 In release 1.2, spread traffic in which the banks release together stays
 below four flits per cycle, a miss of the requirement. Release 1.2 is
 therefore not signed off: its `signoff run --release` fails on that goal
-alone (Status). Commit 261914c mends the miss in the RTL (above).
+alone (Status). Commits 261914c and 1dea2a4 mend the miss in the RTL (above).
 
 Its layout is the build of a fresh clone of commit d200ed7 beside the locked
 limits (`make signoff`, 8 threads, 19:32 to 00:41, record runs/015). The
@@ -105,7 +111,7 @@ limit and the frozen outline, which the closure build above meets.
 | routing | M2 to M6 for signals, reserved M7 tracks free | pass; 0 router violations, global route without overflow | sign-off (routing 6 of 6); flow |
 | port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | pass (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3) | sign-off |
 | same-tag throughput | 16 flits per cycle | 16.0 | sign-off (bench) |
-| spread throughput | at least 4 flits per cycle | RTL of 261914c: 4.00 at totals of 4, 8, 16 and 31, with the trees in phase (the banks release together) and 16 cycles apart; 1.66 at random. Release 1.2: 4.00 out of phase, **3.65 in phase at totals of 16, down to 2.92 at totals of 4: missed** | bench (runs/017, runs/016); sign-off (bench) in release 1.2 |
+| spread throughput | at least 4 flits per cycle | RTL of 1dea2a4: 4.00 at totals of 4, 8, 16 and 31, with the trees in phase (the banks release together) and 16 cycles apart; 1.66 at random. Release 1.2: 4.00 out of phase, **3.65 in phase at totals of 16, down to 2.92 at totals of 4: missed** | bench (runs/017, runs/016); sign-off (bench) in release 1.2 |
 | latency without contention | at most 11 cycles | 9 (counted to the transfer; `res_valid` rises one edge earlier) | sign-off (bench) |
 | outline | die fixed at RTL freeze, 36,966 to 36,967 um2 (192.294 x 192.240 um) | 36,966.6 um2 (192.294 x 192.240 um) | sign-off (goals) |
 | starting utilization | 46% | 46.2% (the frozen core over the synthesized area with the merge-tree gates) | floorplan stage report |
@@ -116,7 +122,7 @@ limit and the frozen outline, which the closure build above meets.
 | quarter load / full load | at most 40% | 38.9% (16.34 of 42.04 mW; release 1.1 target 38%, **missed**) | power script |
 | full-load power | release 1.1 target at most 42.0 mW of standard cells; sign-off `power_mw` below 43.10 mW | **42.04 mW** of standard cells (target missed by 0.04 mW; 42.04 in release 1.1); sign-off `power_mw` 40.48 mW | power script; sign-off (power 4 of 4) |
 | scan | full scan, 15 chains on `clk` within 10%, one on `cfg_clk` | 15 chains of 1,375 to 1,376 flops, one of 63; shift simulation passes on the routed netlist | own floorplan and scan-shift checks |
-| size | about 50,000 placed cells (plan) | 98,861 synthesized, 108,415 routed standard cells; the plan was corrected (runs/001); RTL of 261914c: 103,607 synthesized | sign-off (size); `scripts/synth_counts.py` (runs/017) |
+| size | about 50,000 placed cells (plan) | 98,861 synthesized, 108,415 routed standard cells; the plan was corrected (runs/001); RTL of 1dea2a4: 102,589 synthesized | sign-off (size); `scripts/synth_counts.py` (runs/017) |
 
 Function: the testbench's eleven runs pass on the RTL, with 100% line and
 branch coverage (`make function`; mutant figures below, from the sign-off
@@ -130,7 +136,7 @@ bench passed 15 of 15 items (the in-phase spread figure is a goal, judged
 under goals), coverage 100% of lines and branches, and mutants
 100% (95% of the control mutants, with the survivor listed under Open work);
 gate-level simulation of the routed netlist passed 22 of 22 items. On the
-RTL of commit 261914c the bench passes 15 of 15 items, coverage is 100% of
+RTL of commits 261914c and 1dea2a4 the bench passes 15 of 15 items, coverage is 100% of
 lines and branches, and mutants 96.7% of all and 95.0% of control mutants by
 the main bench alone; the extra bench `tests/rdh_spread_tb.sv` (two runs)
 catches the mutants that only lower the in-phase spread rate, and counts
@@ -165,7 +171,7 @@ Missed, and open:
 - in the release 1.2 build, spread throughput with the trees in phase, so
   that the banks release together: 3.65 flits per cycle at totals of 16,
   down to 2.92 at totals of 4, against the requirement's four (runs/016).
-  The RTL of commit 261914c meets it in the bench (runs/017); its layout is
+  The RTL of commit 1dea2a4 meets it in the bench (runs/017); its layout is
   not yet signed off;
 - release 1.1's own targets that this build still misses, with causes in
   doc/release-1.1.rst: setup before the ECO (-13.6 ps against +10 ps), hold
@@ -282,9 +288,10 @@ without the window reports and on a missing sign-off report).
 
 ## Open work
 
-- Layout and sign-off of the RTL of commit 261914c (release prediction):
-  `make signoff` of a fresh clone, then `signoff run --release` once its
-  views and record are committed (runs/017).
+- Layout and sign-off of the RTL of commit 1dea2a4 (release prediction and
+  credit from flip-flops): `make signoff` of a fresh clone (about five
+  hours), then `signoff run --release` once its views and record are
+  committed (runs/017).
 - Release 1.1 targets still missed in the release 1.2 build (Status and
   doc/release-1.1.rst): setup before the ECO, hold at FF, full-load power by
   0.04 mW, quarter/full. Next steps: shorter wires in the buffering of the
