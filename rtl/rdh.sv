@@ -132,6 +132,9 @@ module rdh
   logic [4*TOTAL_W-1:0] next_lane_total;
   logic [4*WEIGHT_W-1:0] next_lane_weight;
   logic [BANKS-1:0][3:0] bank_lane_release;
+  logic [BANKS-1:0][3:0] bank_lane_head;
+  logic [BANKS-1:0][3:0] bank_lane_second;
+  logic [BANKS-1:0][1:0] bank_lane_start;
 
   rdh_combine u_combine (
     .clk(clk),
@@ -185,7 +188,10 @@ module rdh
     .bank_total(bank_in_total),
     .bank_weight(bank_in_weight),
     .bank_data(bank_in_data),
-    .bank_release(bank_in_release)
+    .bank_release(bank_in_release),
+    .bank_lane_head(bank_lane_head),
+    .bank_lane_second(bank_lane_second),
+    .bank_lane_start(bank_lane_start)
   );
 
   // accumulation banks
@@ -218,8 +224,12 @@ module rdh
       .next_lane_tag(next_lane_tag),
       .next_lane_total(next_lane_total),
       .next_lane_weight(next_lane_weight),
-      .lane_valid(lane_valid),
       .lane_tag(lane_tag),
+      .lane_total(lane_total),
+      .lane_weight(lane_weight),
+      .lane_head(bank_lane_head[b]),
+      .lane_second(bank_lane_second[b]),
+      .lane_start(bank_lane_start[b]),
       .lane_release(bank_lane_release[b]),
       .out_valid(bank_out_valid[b]),
       .out_tag(bank_out_tag[b*TAG_W +: TAG_W]),

@@ -21,8 +21,12 @@ module rdh_bank
   input  logic [4*TAG_W-1:0]  next_lane_tag,
   input  logic [4*TOTAL_W-1:0] next_lane_total,
   input  logic [4*WEIGHT_W-1:0] next_lane_weight,
-  input  logic [3:0]          lane_valid,
   input  logic [4*TAG_W-1:0]  lane_tag,
+  input  logic [4*TOTAL_W-1:0] lane_total,
+  input  logic [4*WEIGHT_W-1:0] lane_weight,
+  input  logic [3:0]          lane_head,
+  input  logic [3:0]          lane_second,
+  input  logic [1:0]          lane_start,
   output logic [3:0]          lane_release,
   output logic                out_valid,
   output logic [TAG_W-1:0]    out_tag,
@@ -47,12 +51,18 @@ module rdh_bank
   logic [DATA_W-1:0]   input_data;
   logic [ENTRY_W-1:0]  input_entry;
   logic                input_release;
+  logic [TOTAL_W-1:0]  input_after;
+  logic                input_exact;
+  logic [TOTAL_W-1:0]  head_after;
+  logic                head_exact;
 
   logic [TAG_W-1:0]    read_tag;
   logic [WEIGHT_W-1:0] read_weight;
   logic [DATA_W-1:0]   read_data;
   logic [ENTRY_W-1:0]  read_entry;
   logic                read_release;
+  logic [TOTAL_W-1:0]  read_after;
+  logic                read_exact;
   logic                read_zero_total;
   logic                read_over_total;
   logic [TOTAL_W-1:0]  read_open_remaining;
@@ -113,6 +123,8 @@ module rdh_bank
     input_weight <= in_weight;
     input_data <= in_data;
     input_release <= in_release;
+    input_after <= head_after;
+    input_exact <= head_exact;
   end
 
   assign input_entry = input_tag[TAG_W-1:2];
@@ -146,6 +158,8 @@ module rdh_bank
     read_weight <= input_weight;
     read_data <= input_data;
     read_release <= input_release;
+    read_after <= input_after;
+    read_exact <= input_exact;
     read_zero_total <= input_total == '0;
     read_over_total <= input_weight > input_total;
     read_open_remaining <= input_total - input_weight;
@@ -348,29 +362,54 @@ module rdh_bank
   assign out_data = queue_empty ? update_sum : queue_data[queue_read_pointer];
 
   // release prediction
-  // At each advance of the combine stage the bank predicts, for each flit
-  // that enters a lane with a tag of this bank, whether the flit will
-  // release a sum. One count read serves the lowest lane of those flits: it
-  // applies the update rule to the remaining count as it stands, and it
-  // predicts a release whenever a flit ahead of it may still change that
-  // count: one in the input or read register, one in a lane now (an advance
-  // takes every lane), or another flit entering the lanes with the same tag.
-  // Any other flit of this bank in the same advance is predicted to release.
-  // The lowest lane is chosen among the combine-1 flits, before the merges:
-  // a merge only folds a higher lane into a lower one with the same tag, so
-  // that lane enters the lanes, and the count read starts from flip-flops.
+  // Every lane flit of this bank carries a predicted release and the count
+  // that it leaves behind. The flits ahead of a lane flit are the head lane
+  // (the one the crossbar takes next) and the input and read registers, and
+  // the newest of them with the same entry gives the count, since the count
+  // store holds only the flits that have passed the read register. With no
+  // such flit the count is read. A count forwarded from an inexact
+  // prediction leaves the new one inexact, and an inexact flit is predicted
+  // to release.
+  //
+  // At an advance of the combine stage the read serves the entering flit
+  // that the crossbar will take first. It is chosen as the lowest lane among
+  // the combine-1 flits, so the read starts from flip-flops: a merge only
+  // folds a higher lane into a lower one of the same tag. Where the
+  // round-robin pointer puts another entering flit ahead of it, or for any
+  // other entering flit of this bank, a release is predicted for now. While
+  // two lane flits or more wait for this bank no advance can occur, and the
+  // read serves the second flit in grant order instead, one cycle before it
+  // can reach the bank.
+  function automatic logic [TOTAL_W:0] predict(input logic [TOTAL_W-1:0] count, input logic [TOTAL_W-1:0] total,
+                                               input logic [WEIGHT_W-1:0] weight);
+    logic release_flag;
+    release_flag = total == '0 || (count == '0 ? weight >= total : weight >= count);
+    predict = {release_flag, release_flag ? TOTAL_W'(0) : (count == '0 ? total - weight : count - weight)};
+  endfunction
+
   logic [3:0]          lane_candidate;
   logic [3:0]          combine1_candidate;
   logic [3:0]          lane_first;
+  logic [1:0]          first_index;
+  logic                first_preceded;
+  logic                second_waiting;
   logic [TAG_W-1:0]    first_tag;
   logic [TOTAL_W-1:0]  first_total;
   logic [WEIGHT_W-1:0] first_weight;
-  logic [ENTRY_W-1:0]  first_entry;
-  logic [TOTAL_W-1:0]  first_count;
-  logic [3:0]          first_lane_match;
-  logic [3:0]          first_next_match;
-  logic                first_ahead;
-  logic                first_reaches;
+  logic [TAG_W-1:0]    second_tag;
+  logic [TOTAL_W-1:0]  second_total;
+  logic [WEIGHT_W-1:0] second_weight;
+  logic [TAG_W-1:0]    head_tag;
+  logic [TAG_W-1:0]    target_tag;
+  logic [TOTAL_W-1:0]  target_total;
+  logic [WEIGHT_W-1:0] target_weight;
+  logic [ENTRY_W-1:0]  target_entry;
+  logic [TOTAL_W-1:0]  target_count;
+  logic [TOTAL_W:0]    target_prediction;
+  logic                target_exact;
+  logic                target_release;
+  logic [TOTAL_W-1:0]  lane_after [4];
+  logic [3:0]          lane_exact;
   logic [3:0]          lane_predicted;
   logic                lane_release_clk;
 
@@ -380,33 +419,67 @@ module rdh_bank
   end
 
   assign lane_first = combine1_candidate & ~(combine1_candidate - 4'd1);
+  assign second_waiting = |lane_second;
 
+  // lane fields
   always_comb begin
     first_tag = '0;
     first_total = '0;
     first_weight = '0;
+    first_index = '0;
+    second_tag = '0;
+    second_total = '0;
+    second_weight = '0;
+    head_tag = '0;
+    head_after = '0;
+    head_exact = 1'b0;
     for (int l = 0; l < 4; l++) begin
       first_tag = first_tag | (next_lane_tag[TAG_W*l +: TAG_W] & {TAG_W{lane_first[l]}});
       first_total = first_total | (next_lane_total[TOTAL_W*l +: TOTAL_W] & {TOTAL_W{lane_first[l]}});
       first_weight = first_weight | (next_lane_weight[WEIGHT_W*l +: WEIGHT_W] & {WEIGHT_W{lane_first[l]}});
+      first_index = first_index | (2'(l) & {2{lane_first[l]}});
+      second_tag = second_tag | (lane_tag[TAG_W*l +: TAG_W] & {TAG_W{lane_second[l]}});
+      second_total = second_total | (lane_total[TOTAL_W*l +: TOTAL_W] & {TOTAL_W{lane_second[l]}});
+      second_weight = second_weight | (lane_weight[WEIGHT_W*l +: WEIGHT_W] & {WEIGHT_W{lane_second[l]}});
+      head_tag = head_tag | (lane_tag[TAG_W*l +: TAG_W] & {TAG_W{lane_head[l]}});
+      head_after = head_after | (lane_after[l] & {TOTAL_W{lane_head[l]}});
+      head_exact = head_exact | (lane_exact[l] & lane_head[l]);
     end
   end
 
-  assign first_entry = first_tag[TAG_W-1:2];
-  assign first_count = remaining[first_entry];
+  // The pointer after this advance starts past the head. An entering flit
+  // in a higher lane comes first when the pointer lies above the lowest one.
+  assign first_preceded = lane_start > first_index && |(lane_candidate & (4'b1111 << lane_start));
 
-  for (genvar m = 0; m < 4; m++) begin : g_match
-    assign first_lane_match[m] = lane_valid[m] && lane_tag[TAG_W*m +: TAG_W] == first_tag;
-    assign first_next_match[m] = next_lane_valid[m] && !lane_first[m] && next_lane_tag[TAG_W*m +: TAG_W] == first_tag;
+  assign target_tag = second_waiting ? second_tag : first_tag;
+  assign target_total = second_waiting ? second_total : first_total;
+  assign target_weight = second_waiting ? second_weight : first_weight;
+  assign target_entry = target_tag[TAG_W-1:2];
+
+  // the newest flit ahead with the same entry gives the count
+  always_comb begin
+    if (|lane_head && head_tag[TAG_W-1:2] == target_entry) begin
+      target_count = head_after;
+      target_exact = head_exact;
+    end else if (input_valid && input_entry == target_entry) begin
+      target_count = input_after;
+      target_exact = input_exact;
+    end else if (read_valid && read_entry == target_entry) begin
+      target_count = read_after;
+      target_exact = read_exact;
+    end else begin
+      target_count = remaining[target_entry];
+      target_exact = 1'b1;
+    end
   end
 
-  assign first_ahead = (input_valid && input_entry == first_entry) || (read_valid && read_entry == first_entry) || (|first_lane_match) || (|first_next_match);
-  assign first_reaches = first_total == '0 || (first_count == '0 ? first_weight >= first_total : first_weight >= first_count);
-  assign lane_predicted = lane_candidate & (~lane_first | {4{first_ahead || first_reaches}});
+  assign target_prediction = predict(target_count, target_total, target_weight);
+  assign target_release = target_prediction[TOTAL_W] || !target_exact;
+  assign lane_predicted = lane_candidate & (~lane_first | {4{first_preceded || target_release}});
 
   rdh_clock_gate u_gate_lane_release (
     .clk(clk),
-    .enable((lane_load && (|next_lane_valid)) || rst),
+    .enable((lane_load && (|next_lane_valid)) || second_waiting || rst),
     .test_enable(test_enable),
     .gated_clk(lane_release_clk)
   );
@@ -414,8 +487,19 @@ module rdh_bank
   always_ff @(posedge lane_release_clk) begin
     if (rst) begin
       lane_release <= '0;
+      lane_exact <= '0;
     end else begin
-      lane_release <= lane_predicted;
+      for (int l = 0; l < 4; l++) begin
+        if (lane_load) begin
+          lane_release[l] <= lane_predicted[l];
+          lane_exact[l] <= lane_first[l] && !first_preceded && target_exact;
+          lane_after[l] <= target_prediction[TOTAL_W-1:0];
+        end else if (lane_second[l]) begin
+          lane_release[l] <= target_release;
+          lane_exact[l] <= target_exact;
+          lane_after[l] <= target_prediction[TOTAL_W-1:0];
+        end
+      end
     end
   end
 
@@ -477,6 +561,9 @@ module rdh_bank
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) releases_held <= 3'(QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) releases_held == queue_count + 3'(update_valid && update_predicted) + 3'(read_valid && read_release) + 3'(input_valid && input_release));
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !(update_valid && update_release) || update_predicted);
+  assert property (@(posedge clk) disable iff (rst || !checks_enabled) !(lane_load && second_waiting));
+  assert property (@(posedge clk) disable iff (rst || !checks_enabled) !(in_valid && in_release != (|(lane_release & lane_head))));
+  assert property (@(posedge clk) disable iff (rst || !checks_enabled) !(read_valid && read_exact) || read_release == release_next);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !read_valid || update_error || entry_closed || read_weight <= count_current);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !read_valid || update_error || !entry_closed || !read_over_total);
 

@@ -20,12 +20,18 @@ module rdh_crossbar
   output logic [4*TOTAL_W-1:0] bank_total,
   output logic [4*WEIGHT_W-1:0] bank_weight,
   output logic [4*DATA_W-1:0] bank_data,
-  output logic [3:0] bank_release
+  output logic [3:0] bank_release,
+  output logic [3:0][3:0] bank_lane_head,
+  output logic [3:0][3:0] bank_lane_second,
+  output logic [3:0][1:0] bank_lane_start
 );
 
   logic [3:0][1:0] pointer;
   logic [3:0][1:0] next_pointer;
-  logic [3:0][3:0] request;
+  logic [3:0][3:0] waiting;
+  logic [3:0][3:0] head;
+  logic [3:0][3:0] second;
+  logic [3:0][1:0] head_index;
   logic [3:0][3:0] grant;
   logic [3:0] bank_ready;
   logic [3:0] lane_release;
@@ -38,39 +44,44 @@ module rdh_crossbar
     end
   end
 
-  // A bank takes any flit while it has a free release slot, and with every
-  // slot reserved only while none of the lane flits for it is predicted to
-  // release.
-  for (genvar b = 0; b < BANKS; b++) begin : g_ready
-    assign bank_ready[b] = bank_credit_any[b] || (bank_credit_quiet[b] && !(|(lane_valid & bank_lane_release[b])));
-  end
-
-  // requests by bank
+  // waiting lanes by bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < 4; l++) begin
-        request[b][l] = lane_valid[l] && (lane_tag[TAG_W*l +: 2] == 2'(b)) && bank_ready[b];
+        waiting[b][l] = lane_valid[l] && (lane_tag[TAG_W*l +: 2] == 2'(b));
       end
     end
   end
 
   // round robin per bank
+  // The head is the lane that the bank takes next and the second the one after
+  // it, found on the waiting lanes rotated to start at the pointer. Both come
+  // from flip-flops, so the banks can predict from them.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic found;
-      grant[b] = '0;
-      next_pointer[b] = pointer[b];
-      found = 1'b0;
-      for (int offset = 0; offset < 4; offset++) begin
-        logic [1:0] lane;
-        lane = pointer[b] + 2'(offset);
-        if (request[b][lane] && !found) begin
-          grant[b][lane] = 1'b1;
-          next_pointer[b] = lane + 2'd1;
-          found = 1'b1;
-        end
-      end
+      logic [3:0] rotated;
+      logic [3:0] rotated_head;
+      logic [3:0] rotated_rest;
+      logic [3:0] rotated_second;
+      rotated = 4'({waiting[b], waiting[b]} >> pointer[b]);
+      rotated_head = rotated & ~(rotated - 4'd1);
+      rotated_rest = rotated & ~rotated_head;
+      rotated_second = rotated_rest & ~(rotated_rest - 4'd1);
+      head[b] = 4'(({rotated_head, rotated_head} << pointer[b]) >> 4);
+      second[b] = 4'(({rotated_second, rotated_second} << pointer[b]) >> 4);
+      head_index[b] = pointer[b] + {rotated_head[3] | rotated_head[2], rotated_head[3] | rotated_head[1]};
     end
+  end
+
+  // A bank takes any flit while it has a free release slot, and with every
+  // slot reserved only a head flit predicted not to release.
+  for (genvar b = 0; b < BANKS; b++) begin : g_ready
+    assign bank_ready[b] = bank_credit_any[b] || (bank_credit_quiet[b] && !(|(head[b] & bank_lane_release[b])));
+    assign grant[b] = head[b] & {4{bank_ready[b]}};
+    assign next_pointer[b] = |grant[b] ? head_index[b] + 2'd1 : pointer[b];
+    assign bank_lane_head[b] = head[b];
+    assign bank_lane_second[b] = second[b];
+    assign bank_lane_start[b] = |head[b] ? head_index[b] + 2'd1 : pointer[b];
   end
 
   // steering

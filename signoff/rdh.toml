@@ -23,6 +23,14 @@ top = "rdh_spread_tb"
 files = ["tests/rdh_spread_tb.sv"]
 plusargs = ["+total=16", "+total=4 +seed=2"]
 
+# Each tree's lead port alternates reductions of the stream total and of 4,
+# and the other three ports send one of 4 each as a long one ends. The run
+# fails below four flits per cycle.
+[[extra_bench]]
+top = "rdh_stream_tb"
+files = ["tests/rdh_stream_tb.sv"]
+plusargs = ["+stream=8", "+stream=6 +seed=2", "+stream=12 +seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rdh_func.sdc"]
