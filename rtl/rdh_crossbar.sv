@@ -11,6 +11,9 @@ module rdh_crossbar
   input  logic [4*WEIGHT_W-1:0] lane_weight,
   input  logic [4*DATA_W-1:0] lane_data,
   output logic [3:0] lane_taken,
+  input  logic lane_load,
+  input  logic [3:0] next_lane_valid,
+  input  logic [4*TAG_W-1:0] next_lane_tag,
 
   input  logic [3:0] bank_credit_any,
   input  logic [3:0] bank_credit_quiet,
@@ -44,38 +47,53 @@ module rdh_crossbar
     end
   end
 
-  // waiting lanes by bank
+  // waiting lanes by bank, now and after this cycle
+  logic [3:0][3:0] waiting_next;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < 4; l++) begin
         waiting[b][l] = lane_valid[l] && (lane_tag[TAG_W*l +: 2] == 2'(b));
+        waiting_next[b][l] = lane_load ? next_lane_valid[l] && (next_lane_tag[TAG_W*l +: 2] == 2'(b))
+                                       : waiting[b][l] && !grant[b][l];
       end
     end
   end
 
   // round robin per bank
   // The head is the lane that the bank takes next and the second the one after
-  // it, found on the waiting lanes rotated to start at the pointer. Both come
-  // from flip-flops, so the banks can predict from them.
-  always_comb begin
+  // it. Both are found one cycle early, on the lanes that will wait rotated to
+  // start at the next pointer, and registered, so that the banks' count reads
+  // start from flip-flops.
+  function automatic logic [7:0] order(input logic [3:0] lanes, input logic [1:0] start);
+    logic [3:0] rotated;
+    logic [3:0] rotated_head;
+    logic [3:0] rotated_rest;
+    logic [3:0] rotated_second;
+    rotated = 4'({lanes, lanes} >> start);
+    rotated_head = rotated & ~(rotated - 4'd1);
+    rotated_rest = rotated & ~rotated_head;
+    rotated_second = rotated_rest & ~(rotated_rest - 4'd1);
+    order = {4'(({rotated_second, rotated_second} << start) >> 4), 4'(({rotated_head, rotated_head} << start) >> 4)};
+  endfunction
+
+  logic clk_order;
+  rdh_clock_gate u_gate_order (.clk(clk), .enable((|bank_valid) | (lane_load & (|next_lane_valid)) | rst), .test_enable(test_enable), .gated_clk(clk_order));
+
+  always_ff @(posedge clk_order) begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [3:0] rotated;
-      logic [3:0] rotated_head;
-      logic [3:0] rotated_rest;
-      logic [3:0] rotated_second;
-      rotated = 4'({waiting[b], waiting[b]} >> pointer[b]);
-      rotated_head = rotated & ~(rotated - 4'd1);
-      rotated_rest = rotated & ~rotated_head;
-      rotated_second = rotated_rest & ~(rotated_rest - 4'd1);
-      head[b] = 4'(({rotated_head, rotated_head} << pointer[b]) >> 4);
-      second[b] = 4'(({rotated_second, rotated_second} << pointer[b]) >> 4);
-      head_index[b] = pointer[b] + {rotated_head[3] | rotated_head[2], rotated_head[3] | rotated_head[1]};
+      if (rst) begin
+        {second[b], head[b]} <= '0;
+      end else begin
+        {second[b], head[b]} <= order(waiting_next[b], next_pointer[b]);
+      end
     end
   end
 
   // A bank takes any flit while it has a free release slot, and with every
   // slot reserved only a head flit predicted not to release.
   for (genvar b = 0; b < BANKS; b++) begin : g_ready
+    assign head_index[b] = {head[b][3] | head[b][2], head[b][3] | head[b][1]};
     assign bank_ready[b] = bank_credit_any[b] || (bank_credit_quiet[b] && !(|(head[b] & bank_lane_release[b])));
     assign grant[b] = head[b] & {4{bank_ready[b]}};
     assign next_pointer[b] = |grant[b] ? head_index[b] + 2'd1 : pointer[b];
@@ -137,6 +155,9 @@ module rdh_crossbar
       end
       for (int l = 0; l < 4; l++) begin
         assert (!lane_taken[l] || (lane_valid[l] && bank_valid[lane_tag[TAG_W*l +: 2]]));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        assert ({second[b], head[b]} == order(waiting[b], pointer[b]));
       end
     end
   end
