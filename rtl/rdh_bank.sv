@@ -61,8 +61,6 @@ module rdh_bank
   logic [DATA_W-1:0]   read_data;
   logic [ENTRY_W-1:0]  read_entry;
   logic                read_release;
-  logic [TOTAL_W-1:0]  read_after;
-  logic                read_exact;
   logic                read_zero_total;
   logic                read_over_total;
   logic [TOTAL_W-1:0]  read_open_remaining;
@@ -158,8 +156,6 @@ module rdh_bank
     read_weight <= input_weight;
     read_data <= input_data;
     read_release <= input_release;
-    read_after <= input_after;
-    read_exact <= input_exact;
     read_zero_total <= input_total == '0;
     read_over_total <= input_weight > input_total;
     read_open_remaining <= input_total - input_weight;
@@ -366,8 +362,9 @@ module rdh_bank
   // that it leaves behind. The flits ahead of a lane flit are the head lane
   // (the one the crossbar takes next) and the input and read registers, and
   // the newest of them with the same entry gives the count, since the count
-  // store holds only the flits that have passed the read register. With no
-  // such flit the count is read. A count forwarded from an inexact
+  // store holds only the flits that have passed the read register. The read
+  // register's count is the one that the update rule writes in this cycle.
+  // With no such flit the count is read. A count forwarded from an inexact
   // prediction leaves the new one inexact, and an inexact flit is predicted
   // to release.
   //
@@ -465,8 +462,8 @@ module rdh_bank
       target_count = input_after;
       target_exact = input_exact;
     end else if (read_valid && read_entry == target_entry) begin
-      target_count = read_after;
-      target_exact = read_exact;
+      target_count = count_next;
+      target_exact = 1'b1;
     end else begin
       target_count = remaining[target_entry];
       target_exact = 1'b1;
@@ -555,6 +552,12 @@ module rdh_bank
   end
 
   // invariants
+  logic read_exact;
+
+  always_ff @(posedge read_clk) begin
+    read_exact <= input_exact;
+  end
+
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !in_valid || credit_any || (credit_quiet && !in_release));
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !out_pop || out_valid);
   assert property (@(posedge clk) disable iff (rst || !checks_enabled) !release_pending || queue_count < 3'(QUEUE_DEPTH));
