@@ -7,7 +7,7 @@ through it. Each row gives a fault with its failing case, its severity, the fix
 adopted or the reason for none, and the test or run that covers it. Rows R13 to
 R17 were found in a second check of the revised architecture, and rows R18 to
 R25 in a check of the port group and tree clock gates before their RTL was
-written, and rows R26 to R28 in a check of the banks' release prediction. Testbench runs
+written, and rows R26 to R30 in a check of the banks' release prediction. Testbench runs
 are named by their ``+test`` argument.
 
 .. list-table::
@@ -55,10 +55,12 @@ are named by their ``+test`` argument.
        with four waiting. Each bank predicts which flits release, so flits
        that release nothing pass while its releases wait (Specification,
        Result queue and credit rule); with the banks releasing together the
-       bench measures 4.00 at totals of 4 to 31 (runs/017). The random-spread
-       rate is reported.
+       bench measures 4.00 at totals of 4 to 31, and with a stream of one
+       tag after each burst 4.00 to 4.57 (runs/018). The random-spread rate
+       is reported.
      - ``throughput`` (spread rate and random-spread rate), ``spread``
-       (in-phase rate)
+       (in-phase rate); extra benches ``rdh_spread_tb`` and
+       ``rdh_stream_tb``
    * - R5
      - With clears crossing as toggles, a configuration reset alone returns
        the toggle to 0 and the core clears a new error.
@@ -227,20 +229,22 @@ are named by their ``+test`` argument.
        register; that flit leaves 1, the predicted flit of weight 1 releases,
        and with four releases held the queue overflows.
      - high
-     - A flit of the same entry in the input or read register, a flit of the
-       same tag in a combine-2 lane, or another entering flit with the same
-       tag makes the prediction a release.
-     - assertion in every run (every release was predicted, no bank holds
-       more than four); ``directed`` (same-tag flits 1 to 4 update cycles
-       apart); ``random``
+     - The count comes from the newest flit ahead with the same entry (head
+       lane, input or read register), which carries the count it leaves,
+       and from the count store only when there is none.
+     - assertions in every run (every release was predicted, every exact
+       prediction equals the outcome, no bank holds more than four);
+       ``directed`` (same-tag flits 1 to 4 update cycles apart); ``random``
    * - R27
      - Lanes 0 and 1 enter with one tag (no merge rule joins lanes 0 and 1),
        and the bank's round robin grants lane 1 first, so lane 0 meets a
        count that lane 1 changed.
      - high
-     - As R26: another entering flit with the same tag makes the prediction a
-       release.
-     - assertion in every run (no run aims at this case)
+     - The crossbar's pointer, a flip-flop, shows which entering flit comes
+       first. Where another precedes the lowest, both are predicted to
+       release and stay inexact, and the second lane is predicted again
+       before it is granted.
+     - assertions in every run (no run aims at this case)
    * - R28
      - The count read is chosen by the combine-2 valid bits, which come after
        the merge compares, and the read misses the clock (placement slack
@@ -250,4 +254,25 @@ are named by their ``+test`` argument.
        higher lane into a lower one with the same tag, so the lowest
        combine-1 flit of a bank enters the lanes, and the read starts from
        flip-flops.
-     - placement slack +2.96 ps (runs/017); assertion in every run
+     - placement slack +2.96 ps (runs/017); assertions in every run
+   * - R29
+     - Each tree's lead port sends a stream of one tag right after the
+       tree's four ports end a reduction of 4 together, so every bank holds
+       four releases. Each stream flit has the one before it in the bank's
+       input or read register or in its lane, is predicted to release and
+       is refused until a result leaves: 3.43 flits per cycle at streams of
+       8 (runs/018).
+     - high
+     - The count is forwarded from the flit ahead (R26), so the stream
+       flits are predicted exactly and pass.
+     - ``rdh_stream_tb`` (fails below four flits per cycle; 3.427 before
+       the fix, 4.565 after)
+   * - R30
+     - Two flits of different tags enter the lanes of one bank in one
+       advance. Only the first is read, so the second is predicted to
+       release and is refused with four releases held.
+     - medium
+     - While two lane flits or more wait for a bank no advance can occur,
+       so the bank's one read serves its second lane in that cycle, one
+       cycle before that flit can be granted.
+     - assertions in every run; ``random``

@@ -361,7 +361,10 @@ The hub guarantees the figures below. The testbench reports them as
        flits per cycle with the trees 16 cycles apart
        (``spread_flits_per_cycle``) and with the trees in phase, so that the
        banks release together (``spread_aligned_flits_per_cycle``), at totals
-       of 16 (runs/017).
+       of 16 (runs/018). The extra bench ``tests/rdh_stream_tb.sv`` sends,
+       on each tree, a stream of S flits of one tag after the tree's four
+       ports end a reduction of 4 together, and measures 4.00 at S = 4 and
+       4.28 to 4.57 at S = 6 to 31 (runs/018).
    * - Random spread
      - none, reported
      - Tags spread over the banks at random give a lower rate, which the

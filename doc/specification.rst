@@ -295,7 +295,8 @@ cycle.
 
 The crossbar steers each combine-2 lane by ``tag[1:0]``. Each bank has a
 round-robin pointer over the four lanes and grants at most one lane per cycle,
-and only when the bank accepts a flit (see the credit rule below). A granted
+its head lane, and only when the bank accepts a flit (see the credit rule
+below). A granted
 lane is emptied. The combine stage advances only when all combine-2 lanes are
 empty or granted, so a lane that waits for its bank holds both combine stages
 and the roots above them.
@@ -325,9 +326,11 @@ The rates below are counted in flits accepted at the PE ports per cycle, with
      - Each bank takes one flit per cycle while the results stay within the
        result port's one per cycle. When banks release together, a bank
        whose releases wait in its queue still takes flits that release
-       nothing (see the credit rule). At D = 2 the bench measures 4.00 at
-       totals of 4, 8, 16 and 31, with the trees in phase and 16 cycles
-       apart (runs/017).
+       nothing (see the credit rule). At D = 2 the benches measure 4.00 at
+       totals of 4, 8, 16 and 31 with the trees in phase and 16 cycles
+       apart. Where each tree's lead port sends a stream of S flits of one
+       tag after the tree's four ports end a reduction of 4 together, they
+       measure 4.00 at S = 4 and 4.28 to 4.57 at S = 6 to 31 (runs/018).
    * - Tags spread over the banks at random.
      - below 4, reported
      - Two lanes for one bank hold the combine stage for a cycle. The planning
@@ -411,21 +414,38 @@ Each bank has a result queue of four entries (tag and sum, 137 bits each). The
 queue is bypassed when it is empty, so a release can go from the update
 register straight to the result register.
 
-At each advance of the combine stage a bank predicts, for every flit that
-enters a combine-2 lane with a tag of this bank, whether the flit will release
-a sum. The bank reads the remaining count of the entry of the lowest such lane
-(one 128-to-1 count read per bank) and applies the update rule to it: a total
-of zero, a weight at or above the total on a closed entry, or a weight at or
-above the remaining count on an open entry is a release. The prediction is a
-release as well whenever a flit ahead may still change that count: a flit of
-the same entry in the bank's input or read register, a flit of the same tag in
-a combine-2 lane (an advance takes every lane), or another entering flit with
-the same tag. Any other flit of this bank in the same advance is predicted to
-release. The prediction is one flip-flop per lane in each bank and travels with
-the flit through the crossbar and the input and read registers. It is never
-below the outcome: no flit can pass a predicted flit, so the count that it
-meets in its update cycle is the one read at the advance, unless a flit ahead
-of it was counted above. An assertion checks that every release was predicted.
+Every flit that enters a combine-2 lane with a tag of a bank carries that
+bank's prediction of whether it will release a sum, and the remaining count
+that it will leave behind. The prediction applies the update rule to the
+count that the flit will meet: a total of zero, a weight at or above the
+total on a closed entry, or a weight at or above the remaining count on an
+open entry is a release. The count store holds only the flits that have left
+the read register, so the count comes from the newest flit ahead with the
+same entry, taken in the order head lane, input register, read register, and
+from the count store (one 128-to-1 read per bank) when there is none. A flit
+in the read register gives the count that the update rule writes in the same
+cycle. The crossbar gives each bank its head lane, the lane it grants next, and its
+second lane, the one after it in round-robin order. It finds both one cycle
+early, on the lanes that will wait after the cycle rotated to the next
+pointer, and registers them, so the count read starts from flip-flops.
+
+At each advance of the combine stage the read serves the entering flit that
+the bank will take first. It is chosen as the lowest lane among the combine-1
+flits of the bank, since a merge only folds a higher lane into a lower one
+with the same tag, so the read starts from flip-flops. Where the round-robin
+pointer puts another entering flit of the bank ahead of it, that flit and
+every other entering flit of the bank are predicted to release for now. While
+two lane flits or more wait for one bank, no advance can occur, and the read
+serves the bank's second lane, one cycle before that flit can be granted.
+Each flit therefore reaches the bank with a prediction made after every flit
+ahead of it was known. A prediction is exact when its count came from the
+count store, the update rule or an exact prediction, and an inexact one is a
+release.
+The prediction, the count and its exact flag are seven flip-flops per lane
+in each bank. The prediction travels with the flit to the update register,
+and the count and the flag to the input register. Assertions check
+that every release was predicted, and that every exact prediction equals the
+outcome in the read register.
 
 A bank counts the releases that it holds: the results in its queue and the
 flits in its input, read and update registers predicted to release (a release
@@ -435,7 +455,7 @@ leaves for the result port and when a flit predicted to release leaves the
 update register without a release. Two flip-flops beside it tell the crossbar
 whether fewer than four releases are held, or exactly four. The crossbar lets
 a bank take a flit while fewer than four are held, or while four are held and
-no combine-2 lane with a tag of this bank holds a flit predicted to release.
+the bank's head lane holds a flit predicted not to release.
 The crossbar forms this from flip-flops alone, so the grant starts early in
 the cycle. A bank therefore never holds more than four results, no release is
 lost even when ``res_ready`` is held low until the queues fill, and flits that
@@ -446,7 +466,7 @@ only under this rule.
 The queue depth of four holds the releases of the four ports of one tree that
 end their reductions together, while the result port serves the other banks in
 turn. Flits that release nothing pass meanwhile, so the spread rate stays at
-four flits per cycle when all four banks release at once (runs/017). With the
+four flits per cycle when all four banks release at once (runs/018). With the
 result port stalled, a bank fills with four results.
 
 Result port
@@ -708,8 +728,8 @@ D = 2 is the smallest depth at which a node merges (see Node rule); D = 1 gives
 cells of the first plan, and the planned size was corrected rather than the
 function cut. The locked planning figure is 100,000 synthesized cells. The
 banks' release prediction and its credit count (see Result queue and credit
-rule) add 48 flip-flops, eight clock gates and four count reads, and the RTL
-with them synthesizes to 102,589 cells (runs/017); the size limit of sign-off
+rule) add 200 flip-flops, nine clock gates and four count reads, and the RTL
+with them synthesizes to 104,697 cells (runs/018); the size limit of sign-off
 is 1.5 times the planning figure.
 
 The core is square and sized from the synthesized cell area and the macro area

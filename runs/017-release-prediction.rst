@@ -196,3 +196,7 @@ CI (``.ci/run`` on fresh clones): 7 passed, 0 failed on commit 261914c and on
 commit 1dea2a4 (function with mutants 96.7% / 95.0% by the main bench alone
 and the tree-node survivor, flow through global placement, early sign-off,
 floorplan check).
+
+That build passed the clock-tree stage (setup at SS -135.8 ps worst, TNS
+-4,378.6 ps; hold at FF -3.2 ps) and the edits, and was stopped in the route
+stage when commit 3755509 replaced its RTL (runs/018).

@@ -400,14 +400,45 @@ FF. A dash means the stage did not reach that figure.
      - 103,607 synthesized; in phase 4.00 flits per cycle at totals 4 to 31
      - 017
    * - credit from flip-flops
-     - 1dea2a4, fresh clone (``make signoff``, under way)
-     - placement
-     - +14.79 at placement
+     - 1dea2a4, fresh clone (``make signoff``, stopped in routing when its
+       RTL was replaced)
+     - edits
+     - +14.79 at placement; -135.8 after the clock tree
      - 0
      - -
      - -
      - -
      - 102,589 synthesized, 99,042 placed; in phase 4.00 at totals 4 to 31
      - 017
+   * - exact release prediction
+     - 3755509, fresh clone (``make signoff``, stopped)
+     - placement
+     - -17.09 at placement
+     - -256.6
+     - -
+     - -
+     - -
+     - 103,784 synthesized, 100,860 placed; stream after burst 4.00 to 4.57
+     - 018
+   * - head and second lane registered
+     - 255f304, fresh clone (``make signoff``, stopped)
+     - synthesis (floorplan at 48.2%, outside 44 to 48%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 105,729 synthesized
+     - 018
+   * - release 1.3 build
+     - 31d1f07, fresh clone (``make signoff``, under way)
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 104,697 synthesized; floorplan at 47.9%
+     - 018
 
 The bench figures are recorded in record 002 and in the README.
