@@ -175,4 +175,4 @@ scan-shift: $(BUILD)/6_final.odb
 	python3 scripts/scan_shift.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains_cts.txt
 
 power-windows: $(BUILD)/6_final.odb
-	python3 scripts/power_windows.py --odb $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef
+	python3 scripts/power_windows.py --odb $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef --reports $(BUILD)/views
