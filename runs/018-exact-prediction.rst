@@ -121,3 +121,37 @@ Build
 
 ``make signoff`` in a fresh clone of commit 31d1f07 beside the locked limits,
 8 threads, from 16:29.
+
+Stage figures of the flow's reports (setup and hold at SS and FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - stage
+     - this build
+     - release 1.2 build (runs/015)
+   * - placement, worst setup / total
+     - +1.81 / 0 ps
+     - +6.25 / 0 ps
+   * - clock tree, setup SS worst / total
+     - -81.4 / -7,316.0 ps
+     - -72.1 / -8,831 ps
+   * - clock tree, hold FF worst
+     - -29.4 ps
+     - -17.6 ps
+   * - global route before repair, setup SS worst / total
+     - -68.5 / -7,210.4 ps
+     - -99.9 / -15,673 ps
+   * - global route after repair, setup SS worst / total
+     - -5.3 / -20.2 ps
+     - +3.1 / 0 ps
+   * - global route after repair, hold SS / FF
+     - +20.6 / +6.7 ps
+     - +29.7 / +13.5 ps
+
+At placement the worst path runs from a combine-1 tag register through the
+choice of the lowest lane, the 128-to-1 count read and the update rule to a
+``lane_after`` flip-flop of bank 0; it meets the clock by 1.8 ps. The placed
+design has 101,340 standard cells and 11,236 SLVT cells (11.1%). The global
+route has no overflow.
