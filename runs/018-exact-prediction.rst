@@ -108,8 +108,9 @@ its watchdog. Its rates, 6,000 cycles after 1,000 of warm-up:
      - 4.177
      - 4.275
 
-The sign-off configuration runs it at S = 8, 6 and 12. On commit 3755509
-(``signoff run --only lock,design,bench,coverage,mutants -j 4``): bench 15 of
+The sign-off configuration runs it at S = 8, 6 and 12. On commits 3755509
+and 31d1f07 (``signoff run --only lock,design,bench,coverage,mutants -j 4``
+and ``-j 3``): bench 15 of
 15 items (stalled fill 15, latency 9 cycles, spread 4.00 in phase and
 staggered, random spread 1.66), coverage 100% of lines and branches, mutants
 100% of all and 95.0% of control mutants by the main bench alone, with the
