@@ -150,9 +150,34 @@ Stage figures of the flow's reports (setup and hold at SS and FF):
    * - global route after repair, hold SS / FF
      - +20.6 / +6.7 ps
      - +29.7 / +13.5 ps
+   * - detailed route, extracted, setup SS worst / total
+     - -13.4 / -58.7 ps
+     - -13.6 ps
+   * - detailed route, extracted, hold SS / FF
+     - +20.1 / +4.9 ps
+     - +20.9 / +4.5 ps
+   * - after the ECO's swaps and leakage recovery, setup SS worst / total
+     - -1.5 / -2.3 ps
+     - +10.5 ps
 
 At placement the worst path runs from a combine-1 tag register through the
 choice of the lowest lane, the 128-to-1 count read and the update rule to a
 ``lane_after`` flip-flop of bank 0; it meets the clock by 1.8 ps. The placed
 design has 101,340 standard cells and 11,236 SLVT cells (11.1%). The global
 route has no overflow.
+
+Detailed routing (18:25 to 20:51) ended with no router violation and no
+antenna violation. The ECO (``eco_summary.rpt``, on the route stage's
+parasitics) found one path under 6 ps of hold at FF, into a scan input of
+bank 3's ``input_after`` register, with no cell left to swap. For setup it
+swapped 27 cells to SLVT (-13.4 to -1.5 ps); the swap of bank 3's
+``read_tag[2]`` register at the path's start was undone, and no cell was left
+to swap. The leakage recovery then moved 10,142 SLVT cells to LVT and kept
+861 at SLVT, and setup stayed at -1.5 ps (total -2.3 ps). The reroute that
+could repair the rest (``make eco ECO_REROUTE=1``, about two hours) was not
+run. The failing path starts at bank 3's read register tag; its end was
+not read in this session. A likely cause is commit 31d1f07, which forwards
+the read register's count from the update rule into the prediction, so that
+the 128-to-1 count read of the read register and the update rule now lie
+ahead of the prediction flip-flops as well. The final
+database, GDS and views were written at 21:11, and the views are committed.
