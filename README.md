@@ -58,14 +58,14 @@ The RTL of commits 261914c and 1dea2a4 (runs/017), 3755509 and 255f304
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | **flow: -1.5 ps after the ECO's swaps (TNS -2.3 ps), missed**; -13.4 ps extracted before the ECO, -5.3 ps at global route after repair; sign-off @@SO_SETUP@@ | sign-off (slack); flow's route and ECO reports |
-| hold at SS and FF | 8 ps uncertainty | flow: +20.1 ps SS, +4.9 ps FF (one path under the 6 ps kept for the top's flat timing, into a scan input of bank 3's `input_after` register, with no cell to swap); sign-off @@SO_HOLD@@ | flow's route and ECO reports; sign-off |
+| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | **flow: -1.5 ps after the ECO's swaps (TNS -2.3 ps), missed**; -13.4 ps extracted before the ECO, -5.3 ps at global route after repair; sign-off not read yet (run under way) | sign-off (slack); flow's route and ECO reports |
+| hold at SS and FF | 8 ps uncertainty | flow: +20.1 ps SS, +4.9 ps FF (one path under the 6 ps kept for the top's flat timing, into a scan input of bank 3's `input_after` register, with no cell to swap); sign-off not read yet (run under way) | flow's route and ECO reports; sign-off |
 | scan shift, 100 MHz | 40% port budgets | not measured yet: sign-off of this build under way | sign-off |
 | configuration clock `cfg_clk` | 250 MHz | within the setup and hold figures above | sign-off |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | flow: no slew or capacitance violation after detailed route; sign-off @@SO_ELEC@@ | flow; sign-off |
-| clock tree | clock-pin slew within 60 ps at TT | flow: 50.5 ps worst at TT after detailed route; sign-off @@SO_CLOCKS@@ | flow; sign-off |
-| DRC, LVS | no error beyond a stock block's | @@SO_DRC@@ | sign-off |
-| routing | M2 to M6 for signals, reserved M7 tracks free | flow: global route without overflow, 0 detailed-route and 0 antenna violations; sign-off @@SO_ROUTING@@ | flow; sign-off |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | flow: no slew or capacitance violation after detailed route; sign-off not read yet (run under way) | flow; sign-off |
+| clock tree | clock-pin slew within 60 ps at TT | flow: 50.5 ps worst at TT after detailed route; sign-off not read yet (run under way) | flow; sign-off |
+| DRC, LVS | no error beyond a stock block's | not read yet (run under way) | sign-off |
+| routing | M2 to M6 for signals, reserved M7 tracks free | flow: global route without overflow, 0 detailed-route and 0 antenna violations; sign-off not read yet (run under way) | flow; sign-off |
 | port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | not measured yet: sign-off of this build under way | sign-off |
 | same-tag throughput | 16 flits per cycle | 16.0 | sign-off (bench) |
 | spread throughput | at least 4 flits per cycle | 4.00 at totals of 4, 8, 16 and 31, with the trees in phase (the banks release together) and 16 cycles apart; 4.00 at S = 4 and 4.28 to 4.57 at S = 6 to 31 where a stream of S flits of one tag follows each burst; 1.66 at random | sign-off (bench, goals); extra benches `tests/rdh_spread_tb.sv` and `tests/rdh_stream_tb.sv` (runs/018) |
