@@ -181,3 +181,34 @@ the read register's count from the update rule into the prediction, so that
 the 128-to-1 count read of the read register and the update rule now lie
 ahead of the prediction flip-flops as well. The final
 database, GDS and views were written at 21:11, and the views are committed.
+
+Sign-off
+--------
+
+The ``signoff run --record`` inside that ``make signoff`` started at 21:13,
+with the build's LEF and Liberty views copied into the checkout as they were
+written (the same files are committed). When this record was written it had
+printed:
+
+::
+
+    PASS  lock, rebuilt 3/3, size 2/2, design 14/14, bench 15/15, structure 7/7,
+          placement 4/4, crossings 7/7, coverage 3/3, equiv 6/6, mutants 2/2,
+          rtl 6/6, grid 7/7, lvs 7/7, gatesim 22/22, macros 7/7, drc 3/3,
+          power 4/4, parasitics 3/3, electrical 13/13, corners 11/11, ir 2/2
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.003298 ns (at least 0),
+                 g_tree[3].u_tree.g_pair[0].u_node/g_entry[0].weight_q[0]$_DFF_P_/QN to
+                 g_tree[3].u_tree.g_pair[0].u_node/g_entry[0].u_gate_entry.u_icg/ENA;
+                 8 of 42761 endpoints miss, by 0.01369 ns in all
+    N/A   frozen, antenna
+
+(the PASS lines are gathered here; each is one line in the run's output).
+The routing, clocks, sdc, constrained and exceptions checks had not ended,
+and the run did not reach its verdict or its record in this session. The
+power script, the project's other own checks and ``signoff run --release``
+were not read or not run. The worst sign-off paths run from a merge-tree
+node's entry ``weight_q`` register to the enable of that entry's clock gate
+(trees 0 and 3), the case listed as open since runs/009; the flow's ECO,
+whose timer reads the route stage's parasitics, saw its worst path at bank
+3's read register instead.

@@ -431,13 +431,13 @@ FF. A dash means the stage did not reach that figure.
      - 105,729 synthesized
      - 018
    * - release 1.3 build
-     - 31d1f07, fresh clone (``make signoff``, under way)
-     - floorplan
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 31d1f07, fresh clone (``make signoff``; sign-off run not ended)
+     - GDS and views; sign-off slack failed
+     - -3.3 (sign-off); -1.5 after the ECO
+     - -13.7 (sign-off)
+     - +4.9 FF (flow)
+     - 0
+     - 0 (router); sign-off drc pass
      - 104,697 synthesized; floorplan at 47.9%
      - 018
 

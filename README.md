@@ -58,28 +58,28 @@ The RTL of commits 261914c and 1dea2a4 (runs/017), 3755509 and 255f304
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | **flow: -1.5 ps after the ECO's swaps (TNS -2.3 ps), missed**; -13.4 ps extracted before the ECO, -5.3 ps at global route after repair; sign-off not read yet (run under way) | sign-off (slack); flow's route and ECO reports |
-| hold at SS and FF | 8 ps uncertainty | flow: +20.1 ps SS, +4.9 ps FF (one path under the 6 ps kept for the top's flat timing, into a scan input of bank 3's `input_after` register, with no cell to swap); sign-off not read yet (run under way) | flow's route and ECO reports; sign-off |
-| scan shift, 100 MHz | 40% port budgets | not measured yet: sign-off of this build under way | sign-off |
+| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | **sign-off: -3.3 ps (func), 8 of 42,761 endpoints miss by 13.7 ps in all, missed**; worst from a merge-tree entry's `weight_q` register to its entry clock gate's enable (trees 0 and 3). Flow: -13.4 ps extracted before the ECO, -1.5 ps after its swaps | sign-off (slack 35 of 36); flow's route and ECO reports |
+| hold at SS and FF | 8 ps uncertainty | sign-off: pass in both modes at SS and FF. Flow: +20.1 ps SS, +4.9 ps FF, one path under the 6 ps kept for the top's flat timing (into a scan input of bank 3's `input_after` register, no cell to swap) | sign-off (slack); flow's ECO report |
+| scan shift, 100 MHz | 40% port budgets | setup and hold pass in shift at SS and FF | sign-off (slack) |
 | configuration clock `cfg_clk` | 250 MHz | within the setup and hold figures above | sign-off |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | flow: no slew or capacitance violation after detailed route; sign-off not read yet (run under way) | flow; sign-off |
-| clock tree | clock-pin slew within 60 ps at TT | flow: 50.5 ps worst at TT after detailed route; sign-off not read yet (run under way) | flow; sign-off |
-| DRC, LVS | no error beyond a stock block's | not read yet (run under way) | sign-off |
-| routing | M2 to M6 for signals, reserved M7 tracks free | flow: global route without overflow, 0 detailed-route and 0 antenna violations; sign-off not read yet (run under way) | flow; sign-off |
-| port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | not measured yet: sign-off of this build under way | sign-off |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | pass (electrical 13 of 13) | sign-off |
+| clock tree | clock-pin slew within 60 ps at TT | flow: 50.5 ps worst at TT after detailed route; sign-off's clocks check had not ended at this commit | flow |
+| DRC, LVS | no error beyond a stock block's | pass; DRC on 80 of 400 windows, LVS traced to cell pins | sign-off (drc 3 of 3, lvs 7 of 7) |
+| routing | M2 to M6 for signals, reserved M7 tracks free | flow: global route without overflow, 0 detailed-route and 0 antenna violations; sign-off's routing check had not ended at this commit | flow |
+| port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | sign-off's sdc, constrained and exceptions checks had not ended at this commit | sign-off |
 | same-tag throughput | 16 flits per cycle | 16.0 | sign-off (bench) |
 | spread throughput | at least 4 flits per cycle | 4.00 at totals of 4, 8, 16 and 31, with the trees in phase (the banks release together) and 16 cycles apart; 4.00 at S = 4 and 4.28 to 4.57 at S = 6 to 31 where a stream of S flits of one tag follows each burst; 1.66 at random | sign-off (bench, goals); extra benches `tests/rdh_spread_tb.sv` and `tests/rdh_stream_tb.sv` (runs/018) |
 | latency without contention | at most 11 cycles | 9 (counted to the transfer; `res_valid` rises one edge earlier) | sign-off (bench) |
 | outline | die fixed at RTL freeze, 36,966 to 36,967 um2 (192.294 x 192.240 um) | 192.294 x 192.240 um (the frozen core, fixed by the floorplan stage) | sign-off (goals) |
 | starting utilization | 46% | 46.2% at RTL freeze; 47.9% for this RTL in the frozen core | floorplan stage report |
-| SLVT share | at most 25% of cells | flow: 11.1% at placement (11,236 of 101,340); power script not measured yet: sign-off of this build under way | power script |
-| flip-flops behind clock gates | at least 92% | not measured yet: sign-off of this build under way | power script |
-| static IR drop | at most 2% per rail | not measured yet: sign-off of this build under way | sign-off |
-| idle power / full load | at most 15% | not measured yet: sign-off of this build under way | power script (`views/rdh_power_idle.rpt`) |
-| quarter load / full load | at most 40% | not measured yet: sign-off of this build under way | power script (`views/rdh_power_quarter.rpt`) |
-| full-load power | sign-off `power_mw` below 43.10 mW | not measured yet: sign-off of this build under way | power script (`views/rdh_power_full.rpt`); sign-off (power) |
-| scan | full scan, 15 chains on `clk` within 10%, one on `cfg_clk` | not measured yet: sign-off of this build under way | own floorplan and scan-shift checks |
-| size | about 50,000 placed cells (plan) | 104,697 synthesized, 101,340 placed (before the clock tree) routed standard cells; the plan was corrected (runs/001) | sign-off (size); `scripts/synth_counts.py` |
+| SLVT share | at most 25% of cells | flow: 11.1% at placement (11,236 of 101,340); power script not measured on this build yet | power script |
+| flip-flops behind clock gates | at least 92% | not measured on this build yet | power script |
+| static IR drop | at most 2% per rail | pass | sign-off (ir 2 of 2) |
+| idle power / full load | at most 15% | not measured on this build yet (the power script runs beside the sign-off run) | power script |
+| quarter load / full load | at most 40% | not measured on this build yet | power script |
+| full-load power | sign-off `power_mw` below 43.10 mW | pass (power 4 of 4); the power script's reports were not written in this session | sign-off (power) |
+| scan | full scan, 15 chains on `clk` within 10%, one on `cfg_clk` | not measured on this build yet | own floorplan and scan-shift checks |
+| size | about 50,000 placed cells (plan) | 104,697 synthesized, 101,340 placed before the clock tree; the plan was corrected (runs/001) | sign-off (size); `scripts/synth_counts.py` |
 
 Function: the testbench's eleven runs pass on the RTL, with 100% line and
 branch coverage, and mutants are caught at 100% of all and 95.0% of control
@@ -91,12 +91,18 @@ coverage and mutants, and they do not count at a release.
 
 ## Status
 
-The release 1.3 build (`make signoff` of a fresh clone of commit 31d1f07)
-was in detailed routing when this commit was made: it has met the floorplan
-(47.9% in the frozen core), placement (+1.81 ps) and the global route after
-repair (-5.3 ps setup at SS, hold +6.7 ps at FF, no overflow), with figures
-in runs/018. Release 1.3 is not signed off until its sign-off run passes and
-`signoff run --release` on the commit with its views and record passes.
+Release 1.3 is not signed off. Its build (`make signoff` of a fresh clone of
+commit 31d1f07, runs/018) reached the final database, GDS and views at 21:11,
+with no router or antenna violation and the global route without overflow.
+Its sign-off run, with this build's views in the checkout, had passed 22
+checks when this commit was made (among them bench 15 of 15, coverage,
+mutants, equiv, gatesim 22 of 22, DRC, LVS, power, IR, electrical 13 of 13,
+rebuilt 3 of 3) and failed `slack` on setup at SS in func: -3.3 ps on 8
+endpoints, from merge-tree entry registers to their entry clock gates. The
+routing, clocks, sdc, constrained and exceptions checks had not ended, and
+the run's record, the power script's reports and `signoff run --release`
+were not made. The flow's own ECO left setup at -1.5 ps on a bank path
+(runs/018).
 
 ## Building and testing
 
@@ -194,9 +200,11 @@ without the window reports and on a missing sign-off report).
 
 ## Open work
 
-- Sign-off of the release 1.3 build: its `make signoff` (detailed route,
-  ECO, finish, views, sign-off run), then its views, power reports and record
-  committed and `signoff run --release` on that commit (runs/018).
+- Setup of the release 1.3 build: -3.3 ps at SS in sign-off on merge-tree
+  entry gates, -1.5 ps in the flow's ECO on a path from bank 3's read
+  register tag. A fix on the routed database (the ECO's reroute, `make eco
+  ECO_REROUTE=1`) or on the bank path in the RTL, then a new sign-off run,
+  the power reports, the record and `signoff run --release`.
 - Predictions that stay inexact: where the round-robin pointer puts a higher
   entering flit of a bank ahead of the bank's lowest one, both are predicted
   to release, and so is a later flit of the same entry whose count would come
