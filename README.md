@@ -37,7 +37,7 @@ burst; the stalled fill stays at 15 flits and the latency at 9 cycles.
 Its layout is the build of a fresh clone of commit 31d1f07 beside the locked
 limits (`make signoff`, 8 threads, from 16:29, record runs/018). The commits
 after 31d1f07 change no stage of the flow: they add the power reports'
-output to the power script and documents. The figures below come from that
+output to the power script, that build's views and picture, and documents. The figures below come from that
 build unless their source says otherwise: "sign-off" is the `signoff run`
 inside its `make signoff`, "flow" the flow's own reports, "power script"
 `scripts/power_windows.py` on its final database with its SPEF.
@@ -68,9 +68,9 @@ The RTL of commits 261914c and 1dea2a4 (runs/017), 3755509 and 255f304
 | routing | M2 to M6 for signals, reserved M7 tracks free | flow: global route without overflow, 0 detailed-route and 0 antenna violations; sign-off's routing check had not ended at this commit | flow |
 | port budgets, both modes | PE 450 ps, result 500 ps, register 1.6 ns; shift 40% | sign-off's sdc, constrained and exceptions checks had not ended at this commit | sign-off |
 | same-tag throughput | 16 flits per cycle | 16.0 | sign-off (bench) |
-| spread throughput | at least 4 flits per cycle | 4.00 at totals of 4, 8, 16 and 31, with the trees in phase (the banks release together) and 16 cycles apart; 4.00 at S = 4 and 4.28 to 4.57 at S = 6 to 31 where a stream of S flits of one tag follows each burst; 1.66 at random | sign-off (bench, goals); extra benches `tests/rdh_spread_tb.sv` and `tests/rdh_stream_tb.sv` (runs/018) |
+| spread throughput | at least 4 flits per cycle | 4.00 at totals of 4, 8, 16 and 31, with the trees in phase (the banks release together) and 16 cycles apart; 4.00 at S = 4 and 4.28 to 4.57 at S = 6 to 31 where a stream of S flits of one tag follows each burst; 1.66 at random | sign-off (bench); extra benches `tests/rdh_spread_tb.sv` and `tests/rdh_stream_tb.sv` (runs/018) |
 | latency without contention | at most 11 cycles | 9 (counted to the transfer; `res_valid` rises one edge earlier) | sign-off (bench) |
-| outline | die fixed at RTL freeze, 36,966 to 36,967 um2 (192.294 x 192.240 um) | 192.294 x 192.240 um (the frozen core, fixed by the floorplan stage) | sign-off (goals) |
+| outline | die fixed at RTL freeze, 36,966 to 36,967 um2 (192.294 x 192.240 um) | 192.294 x 192.240 um (the frozen core, fixed by the floorplan stage) | floorplan stage report |
 | starting utilization | 46% | 46.2% at RTL freeze; 47.9% for this RTL in the frozen core | floorplan stage report |
 | SLVT share | at most 25% of cells | flow: 11.1% at placement (11,236 of 101,340); power script not measured on this build yet | power script |
 | flip-flops behind clock gates | at least 92% | not measured on this build yet | power script |
@@ -87,7 +87,7 @@ mutants by the main bench alone, with one survivor listed under Open work
 (`make function` on commit 31d1f07, runs/018). The two extra benches,
 `tests/rdh_spread_tb.sv` and `tests/rdh_stream_tb.sv`, fail below four flits
 per cycle in the spread traffic of the interface; sign-off runs them for
-coverage and mutants, and they do not count at a release. 
+coverage and mutants, and they do not count at a release.
 
 ## Status
 
