@@ -356,8 +356,9 @@ source scripts/scan_restitch.tcl
 # buffer each (2,334), and the route stage's hold repair on global route parasitics took
 # 1 h 10 min for 8,526 endpoints (runs/013). The route stage repairs the rest with its
 # margin on the global route.
+# Setup is repaired with the placement stage's margin of 10 ps, for the same reason.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}]
 repair_timing -hold -hold_margin 10
 set_dont_use $::env(DONT_USE)

@@ -67,13 +67,14 @@ proc net_pins {} {
   return $pins
 }
 
-# Threshold-voltage swaps on failing setup paths
+# Threshold-voltage swaps on setup paths under the target
 # An LVT cell whose SLVT twin has the same footprint and pins is swapped in place: the
 # routed wires stay as they are, so no reroute is needed. Only combinational cells and
-# buffers on the data part of a failing path at SS are swapped (the clock tree and the
-# registers are left alone), and only where the cell's output keeps at least 10 ps of hold
-# slack, since the faster cell takes hold slack from every path through it. Each round
-# takes the failing endpoints afresh, until setup is met or no cell is left to swap.
+# buffers on the data part of a path under the setup target at SS are swapped (the clock
+# tree and the registers are left alone), and only where the cell's output keeps at least
+# 10 ps of hold slack, since the faster cell takes hold slack from every path through it.
+# Each round takes the endpoints under the target afresh, until the target is met or no
+# cell is left to swap.
 proc same_pins {from to} {
   foreach mterm [$from getMTerms] {
     set twin [$to findMTerm [$mterm getName]]
@@ -99,18 +100,18 @@ proc same_pins {from to} {
   return [expr {[$from getWidth] == [$to getWidth] && [$from getHeight] == [$to getHeight]}]
 }
 
-proc swap_vt_on_setup_paths {max_rounds} {
+proc swap_vt_on_setup_paths {max_rounds target} {
   set db [ord::get_db]
   set swapped 0
   for {set round 1} {$round <= $max_rounds} {incr round} {
-    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0} {
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 >= $target} {
       break
     }
     # the paths' pins are named first: asking for a pin's slack runs a search that frees
     # the path objects
     set paths {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max 0] {
+                        -endpoint_path_count 1 -slack_max $target] {
       set names {}
       foreach pin [[$path_end path] pins] {
         lappend names [get_full_name $pin]
@@ -164,20 +165,23 @@ proc swap_vt_on_setup_paths {max_rounds} {
 # 41 ps (ICGx1), and its clock-to-output 2 to 3 ps shorter. The launching register gets its
 # SLVT twin where its output keeps 10 ps of hold slack. The gate's registers are then clocked
 # a little earlier, so each swap is kept only where setup at SS gains and hold at SS and FF
-# stays within its margin; otherwise it is undone. In runs/008 the one failing endpoint was a
-# merge-tree root's entry gate, 6.5 ps short, with every data cell on its path SLVT already.
-proc swap_vt_on_setup_ends {max_rounds hold_margin} {
+# stays within its margin, and the path's endpoint gains; otherwise it is undone. In runs/008
+# the one failing endpoint was a merge-tree root's entry gate, 6.5 ps short, with every data
+# cell on its path SLVT already; in runs/018 sign-off found eight such endpoints failing by up
+# to 3.3 ps where the flow's worst path was elsewhere, so every endpoint under the target
+# is taken, not only the failing ones.
+proc swap_vt_on_setup_ends {max_rounds hold_margin target} {
   set db [ord::get_db]
   set swapped 0
   set tried [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
     set setup [sta::worst_slack_scene [sta::find_scene slow] max]
-    if {$setup >= 0.0} {
+    if {$setup * 1e12 >= $target} {
       break
     }
     set ends {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max 0] {
+                        -endpoint_path_count 1 -slack_max $target] {
       set names {}
       foreach pin [[$path_end path] pins] {
         lappend names [get_full_name $pin]
@@ -190,14 +194,14 @@ proc swap_vt_on_setup_ends {max_rounds hold_margin} {
       set end_pin [lindex $names 0]
       set end_inst [[sta::sta_to_db_pin [get_pins $end_pin]] getInst]
       if {[string match ICG* [[$end_inst getMaster] getName]]} {
-        dict set candidates [$end_inst getName] [list $end_inst $end_pin gate]
+        dict set candidates [$end_inst getName] [list $end_inst $end_pin gate $end_pin]
       }
       foreach pin_name [lrange $names 1 end] {
         set pin [get_pins $pin_name]
         set inst [[sta::sta_to_db_pin $pin] getInst]
         if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
           if {[get_property $pin direction] eq "output" && [get_property $pin slack_min] >= 10.0} {
-            dict set candidates [$inst getName] [list $inst $pin_name register]
+            dict set candidates [$inst getName] [list $inst $pin_name register $end_pin]
           }
           break
         }
@@ -205,7 +209,7 @@ proc swap_vt_on_setup_ends {max_rounds hold_margin} {
     }
     set changed 0
     dict for {name candidate} $candidates {
-      lassign $candidate inst pin_name kind
+      lassign $candidate inst pin_name kind end_pin
       if {[dict exists $tried $name]} {
         continue
       }
@@ -221,13 +225,15 @@ proc swap_vt_on_setup_ends {max_rounds hold_margin} {
       set cell [get_cells -of_objects [get_pins $pin_name]]
       set before_setup [sta::worst_slack_scene [sta::find_scene slow] max]
       set before_total [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+      set before_end [get_property [get_pins $end_pin] slack_max]
       replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
       set after_setup [sta::worst_slack_scene [sta::find_scene slow] max]
       set after_total [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+      set after_end [get_property [get_pins $end_pin] slack_max]
       set hold_ss [sta::worst_slack_scene [sta::find_scene slow] min]
       set hold_ff [sta::worst_slack_scene [sta::find_scene fast] min]
-      if {$after_total < $before_total || $after_setup < $before_setup || $hold_ss < 0.0
-          || $hold_ff * 1e12 < $hold_margin} {
+      if {$after_total < $before_total || $after_setup < $before_setup || $after_end <= $before_end
+          || $hold_ss < 0.0 || $hold_ff * 1e12 < $hold_margin} {
         replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
         note [format "  %s %s: undone (setup %.1f ps, hold %.1f ps SS, %.1f ps FF)" $kind $name \
           [expr {$after_setup * 1e12}] [expr {$hold_ss * 1e12}] [expr {$hold_ff * 1e12}]]
@@ -451,6 +457,10 @@ proc swap_vt_on_slow_clock_leaves {threshold} {
 }
 
 set hold_margin 6.0
+# Setup target at SS on the route stage's parasitics. Sign-off extracts afresh, and in the
+# release 1.3 build it read 3.3 ps of setup miss where this timer read 1.5 ps, on other
+# endpoints (runs/018), so the swaps aim above zero.
+set setup_target 5.0
 report_slack "before"
 report_electrical "before" 55.0
 note "clock pins over 55 ps at TT: threshold-voltage swaps on their drivers"
@@ -461,14 +471,14 @@ if {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12 < $hold_margin} {
   note "cells swapped to LVT in place: [swap_vt_on_hold_paths 5 $hold_margin]"
   report_slack "after the hold swaps, on the route stage's parasitics"
 }
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
-  note "setup missed at SS: threshold-voltage swaps on the failing paths"
-  note "cells swapped to SLVT in place: [swap_vt_on_setup_paths 5]"
+if {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 < $setup_target} {
+  note "setup under $setup_target ps at SS: threshold-voltage swaps on the paths under it"
+  note "cells swapped to SLVT in place: [swap_vt_on_setup_paths 5 $setup_target]"
   report_slack "after the swaps, on the route stage's parasitics"
 }
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
-  note "setup still missed at SS: threshold-voltage swaps at the failing paths' gates and registers"
-  note "gates and registers swapped to SLVT in place: [swap_vt_on_setup_ends 5 $hold_margin]"
+if {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 < $setup_target} {
+  note "setup still under $setup_target ps at SS: threshold-voltage swaps at the paths' gates and registers"
+  note "gates and registers swapped to SLVT in place: [swap_vt_on_setup_ends 5 $hold_margin $setup_target]"
   report_slack "after the swaps at the ends, on the route stage's parasitics"
 }
 note "leakage recovery: SLVT cells with setup slack to spare go to LVT in place"

@@ -19,9 +19,12 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # setup repair at SS with the functional constraints
-# The SDC already holds the 5% derates and the uncertainty, so no extra margin is given here.
+# The SDC already holds the 5% derates and the uncertainty. The margin covers what the clock
+# tree and routing take from the placement estimate: the release 1.3 build met setup by 1.8 ps
+# here, repaired without a margin, and its routed design missed by 13.4 ps on the flow's
+# extraction, with every cell of its worst paths at SLVT by the ECO (runs/018).
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

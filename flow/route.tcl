@@ -68,14 +68,28 @@ repair_design -slew_margin 30
 # Detailed routing took 11 ps of setup and 8 ps of FF hold from the global route estimate
 # (runs/007), so both are repaired here with margins that cover that shift.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 10
+report_slack "global route, after the setup repair" $reports/route_summary.rpt
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}]
 repair_timing -hold -hold_margin 16
 set_dont_use $::env(DONT_USE)
+report_slack "global route, after the hold repair" $reports/route_summary.rpt
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_slack "global route after repair" $reports/route_summary.rpt
+# Legalization and the new routes of the repaired nets move setup again: the release 1.3
+# build read -5.3 ps here after its repair to a 15 ps margin, and lost 8 ps more in detailed
+# routing (runs/018). Under 10 ps, setup is repaired once more on the new global route.
+if {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12 < 10.0} {
+  note "setup under 10 ps at SS after legalization: a second setup repair"
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair2.rpt
+  estimate_parasitics -global_routing
+  report_slack "global route after the second repair" $reports/route_summary.rpt
+}
 report_electrical "global route after repair" 50.0
 
 # antennas
