@@ -122,6 +122,10 @@ proc swap_vt_on_setup_paths {max_rounds target} {
     foreach names $paths {
       # endpoint first; the data part ends at the launching register
       foreach pin_name [lrange $names 1 end] {
+        # a path from an input port starts at the port, which has no instance
+        if {[string first / $pin_name] < 0} {
+          break
+        }
         set pin [get_pins $pin_name]
         set inst [[sta::sta_to_db_pin $pin] getInst]
         set name [[$inst getMaster] getName]
@@ -164,12 +168,14 @@ proc swap_vt_on_setup_paths {max_rounds target} {
 # gate whose enable misses setup gets its SLVT twin: its setup time at SS is 34 ps against
 # 41 ps (ICGx1), and its clock-to-output 2 to 3 ps shorter. The launching register gets its
 # SLVT twin where its output keeps 10 ps of hold slack. The gate's registers are then clocked
-# a little earlier, so each swap is kept only where setup at SS gains and hold at SS and FF
-# stays within its margin, and the path's endpoint gains; otherwise it is undone. In runs/008
-# the one failing endpoint was a merge-tree root's entry gate, 6.5 ps short, with every data
-# cell on its path SLVT already; in runs/018 sign-off found eight such endpoints failing by up
-# to 3.3 ps where the flow's worst path was elsewhere, so every endpoint under the target
-# is taken, not only the failing ones.
+# a little earlier, so each swap is kept only where setup at SS gains, the path's endpoint
+# gains, and hold at SS and FF stays within its margin (or, where it was under the margin
+# already, gets no worse); otherwise it is undone. In runs/008 the one failing endpoint was
+# a merge-tree root's entry gate, 6.5 ps short, with every data cell on its path SLVT
+# already. In runs/018 sign-off found eight such endpoints failing by up to 3.3 ps where the
+# flow's worst path was elsewhere, so every endpoint under the target is taken, not only
+# the failing ones; and hold at FF was under its margin before any swap there, which undid
+# every swap while the margin was an absolute bound.
 proc swap_vt_on_setup_ends {max_rounds hold_margin target} {
   set db [ord::get_db]
   set swapped 0
@@ -192,11 +198,19 @@ proc swap_vt_on_setup_ends {max_rounds hold_margin target} {
     foreach names $ends {
       # the endpoint, then the launching register (the first register met going back)
       set end_pin [lindex $names 0]
+      # an output port has no gate or register of its own to swap
+      if {[string first / $end_pin] < 0} {
+        continue
+      }
       set end_inst [[sta::sta_to_db_pin [get_pins $end_pin]] getInst]
       if {[string match ICG* [[$end_inst getMaster] getName]]} {
         dict set candidates [$end_inst getName] [list $end_inst $end_pin gate $end_pin]
       }
       foreach pin_name [lrange $names 1 end] {
+        # a path from an input port starts at the port, which has no instance
+        if {[string first / $pin_name] < 0} {
+          break
+        }
         set pin [get_pins $pin_name]
         set inst [[sta::sta_to_db_pin $pin] getInst]
         if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -226,6 +240,8 @@ proc swap_vt_on_setup_ends {max_rounds hold_margin target} {
       set before_setup [sta::worst_slack_scene [sta::find_scene slow] max]
       set before_total [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
       set before_end [get_property [get_pins $end_pin] slack_max]
+      set before_hold_ss [sta::worst_slack_scene [sta::find_scene slow] min]
+      set before_hold_ff [sta::worst_slack_scene [sta::find_scene fast] min]
       replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
       set after_setup [sta::worst_slack_scene [sta::find_scene slow] max]
       set after_total [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
@@ -233,7 +249,8 @@ proc swap_vt_on_setup_ends {max_rounds hold_margin target} {
       set hold_ss [sta::worst_slack_scene [sta::find_scene slow] min]
       set hold_ff [sta::worst_slack_scene [sta::find_scene fast] min]
       if {$after_total < $before_total || $after_setup < $before_setup || $after_end <= $before_end
-          || $hold_ss < 0.0 || $hold_ff * 1e12 < $hold_margin} {
+          || $hold_ss < min(0.0, $before_hold_ss)
+          || $hold_ff * 1e12 < min($hold_margin, $before_hold_ff * 1e12)} {
         replace_cell $cell [lindex [get_lib_cells */[$master getName]] 0]
         note [format "  %s %s: undone (setup %.1f ps, hold %.1f ps SS, %.1f ps FF)" $kind $name \
           [expr {$after_setup * 1e12}] [expr {$hold_ss * 1e12}] [expr {$hold_ff * 1e12}]]
@@ -377,6 +394,10 @@ proc swap_vt_on_hold_paths {max_rounds margin} {
     set candidates [dict create]
     foreach names $paths {
       foreach pin_name [lrange $names 1 end] {
+        # a path from an input port starts at the port, which has no instance
+        if {[string first / $pin_name] < 0} {
+          break
+        }
         set pin [get_pins $pin_name]
         set inst [[sta::sta_to_db_pin $pin] getInst]
         set name [[$inst getMaster] getName]
