@@ -440,5 +440,15 @@ FF. A dash means the stage did not reach that figure.
      - 0 (router); sign-off drc pass
      - 104,697 synthesized; floorplan at 47.9%
      - 018
+   * - release 1.3 build with setup margins
+     - 45ef430 and 9d12075, fresh clone (``make signoff``, detailed route under way at the stop)
+     - detailed route, iteration 1
+     - +12.06 at placement; +7.3 at global route after the second repair
+     - 0 at global route
+     - +6.1 FF (global route)
+     - 0
+     - 42,836 after iteration 0
+     - 101,340 placed
+     - 019
 
 The bench figures are recorded in record 002 and in the README.

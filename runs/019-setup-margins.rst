@@ -1,0 +1,113 @@
+Release 1.3 build with setup margins
+====================================
+
+The build of commit 31d1f07 (runs/018) missed setup at SS in sign-off by
+3.3 ps on eight endpoints, from merge-tree entry ``weight_q`` registers to
+their entry clock gates' enables. The RTL is unchanged here; commits 45ef430
+and 9d12075 change the flow, and this record is the build of those commits.
+
+Cause
+-----
+
+Read from record 018 and from this build's stage reports:
+
+- The setup repairs at placement and after the clock tree aimed at zero
+  slack: placement met setup by 1.8 ps, and what the clock tree and routing
+  took afterwards had to be won back by the route stage alone.
+- In the route stage, legalization after the global-route repair moved
+  setup again. This build shows it: -13.3 ps after the setup repair,
+  -50.7 ps after the hold repair's legalization and the incremental global
+  route. The stage then went on to detailed routing without another repair.
+- The ECO swapped threshold voltages only on paths that failed on its own
+  timer, and at the ends of those paths. Sign-off extracts afresh and read
+  the merge-tree gate enables 3.3 ps short, while the ECO's timer had its
+  worst path elsewhere, so no swap was tried at those gates. Hold at FF was
+  under the ECO's 6 ps margin before any swap (+4.9 ps), and that bound
+  undid every end swap, whatever its effect on hold.
+
+Changes
+-------
+
+- ``flow/place.tcl`` and ``flow/cts.tcl``: setup repair with a 10 ps
+  margin.
+- ``flow/route.tcl``: slack reported after the setup and hold repairs, and a
+  second setup repair (15 ps margin) with its own legalization and
+  incremental global route where setup is under 10 ps after the first.
+- ``flow/eco.tcl``: the Vt swaps take every endpoint under +5 ps at SS (the
+  target), gates and launching registers included; an end swap is kept
+  where its endpoint gains, setup does not fall, and hold at SS and FF stays
+  within its margin or, where it was under it before, gets no worse. Paths
+  that start or end at a port are passed over by the swaps (a trial on the
+  clock-tree database stopped on an input port's path).
+
+The ECO procedures were tried on this build's clock-tree database with the
+placement estimate and a 30 ps target (a scratch copy of the script, not
+committed): setup went from -10.4 ps to +29.9 ps on 349 SLVT swaps, and the
+session ran to the end of the leakage recovery. That trial also read hold at
+SS worse after the leakage recovery (-12.5 to -54.4 ps) on that database;
+the cause was not found before the trial was stopped, and on the routed
+database the ECO reports hold after the recovery (below).
+
+Build
+-----
+
+``make signoff`` in a fresh clone of adc6be7, 8 threads, from 14:37 (synthesis,
+floorplan and global placement, whose inputs 45ef430 does not change), then
+the same target in that clone pulled to 45ef430 from placement on, and to
+9d12075 before the ECO stage could start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage (flow's reports)
+     - this build
+     - runs/018
+   * - placement, setup worst / total
+     - +12.06 / 0 ps
+     - +1.81 / 0 ps
+   * - placement, cells / SLVT
+     - 101,340 / 11,249 (11.1%)
+     - 101,340 / 11,236 (11.1%)
+   * - clock tree, setup SS worst / total (global-route estimate)
+     - -92.3 / -6,101.7 ps
+     - -81.4 / -7,316.0 ps
+   * - clock tree, hold FF worst
+     - -32.2 ps
+     - -29.4 ps
+   * - global route before repair, setup SS worst / total
+     - -87.9 / -20,236.9 ps
+     - -68.5 / -7,210.4 ps
+   * - after the setup repair
+     - -13.3 / -61.5 ps
+     - not reported
+   * - after legalization and incremental global route
+     - -50.7 / -313.5 ps
+     - -5.3 / -20.2 ps
+   * - after the second setup repair
+     - +7.3 / 0 ps
+     - (no second repair)
+   * - hold SS / FF after repair
+     - +20.9 / +6.1 ps
+     - +20.6 / +6.7 ps
+
+Global routing had no overflow before the repair. The repairs of the route
+stage ran from 16:32 to 17:58 (runs/018: the whole stage before detailed
+routing took less than two hours from the start of the build). Detailed
+routing started after 17:58. Its first pass (iteration 0) took 1 h 15 min
+of elapsed time at up to 39.6 GB and left 42,836 violations; the next
+iteration was at 20% at 19:56.
+
+Sign-off
+--------
+
+Not reached in this session: detailed routing was in its second iteration
+when this record was written, and the extraction, the ECO, fill, the views,
+the sign-off run, the power script's reports and ``signoff run --release``
+had not run. Whether the margins close the 3.3 ps that sign-off read in
+runs/018 is therefore not known. Synthesis reproduced runs/018's netlist
+size (floorplan at 47.9% of the frozen core).
+
+Next: the build to the end (about 7 hours to GDS at this build's pace, or
+more), then ``make signoff``'s sign-off run with this build's views in the
+checkout.

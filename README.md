@@ -36,9 +36,14 @@ burst; the stalled fill stays at 15 flits and the latency at 9 cycles.
 
 Its layout is the build of a fresh clone of commit 31d1f07 beside the locked
 limits (`make signoff`, 8 threads, from 16:29, record runs/018). The commits
-after 31d1f07 change no stage of the flow: they add the power reports'
-output to the power script, that build's views and picture, and documents. The figures below come from that
-build unless their source says otherwise: "sign-off" is the `signoff run`
+from 31d1f07 to adc6be7 change no stage of the flow: they add the power
+reports' output to the power script, that build's views and picture, and
+documents. Commits 45ef430 and 9d12075 change the flow's setup repair and
+ECO (runs/019), so `make signoff` of this commit lays out a different design
+from runs/018's, whose views are the ones committed; that build has not
+reached its end yet, and its sign-off run would find its views differing
+from the committed ones (check `rebuilt`) until they are replaced. The
+figures below come from the build of runs/018 unless their source says otherwise: "sign-off" is the `signoff run`
 inside its `make signoff`, "flow" the flow's own reports, "power script"
 `scripts/power_windows.py` on its final database with its SPEF.
 
@@ -58,7 +63,7 @@ The RTL of commits 261914c and 1dea2a4 (runs/017), 3755509 and 255f304
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | **sign-off: -3.3 ps (func), 8 of 42,761 endpoints miss by 13.7 ps in all, missed**; worst from a merge-tree entry's `weight_q` register to its entry clock gate's enable (trees 0 and 3). Flow: -13.4 ps extracted before the ECO, -1.5 ps after its swaps | sign-off (slack 35 of 36); flow's route and ECO reports |
+| core clock `clk`, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% derate | **sign-off: -3.3 ps (func), 8 of 42,761 endpoints miss by 13.7 ps in all, missed**; worst from a merge-tree entry's `weight_q` register to its entry clock gate's enable (trees 0 and 3). Flow: -13.4 ps extracted before the ECO, -1.5 ps after its swaps. The flow of commit 9d12075 gave +12.06 ps at placement and +7.3 ps at global route (runs/019); not routed to the end or judged by sign-off yet | sign-off (slack 35 of 36); flow's route and ECO reports |
 | hold at SS and FF | 8 ps uncertainty | sign-off: pass in both modes at SS and FF. Flow: +20.1 ps SS, +4.9 ps FF, one path under the 6 ps kept for the top's flat timing (into a scan input of bank 3's `input_after` register, no cell to swap) | sign-off (slack); flow's ECO report |
 | scan shift, 100 MHz | 40% port budgets | setup and hold pass in shift at SS and FF | sign-off (slack) |
 | configuration clock `cfg_clk` | 250 MHz | within the setup and hold figures above | sign-off |
@@ -104,6 +109,17 @@ the run's record, the power script's reports and `signoff run --release`
 were not made. The flow's own ECO left setup at -1.5 ps on a bank path
 (runs/018).
 
+Commits 45ef430 and 9d12075 repair setup with a 10 ps margin at placement
+and after the clock tree, repair it a second time at global route where
+legalization has taken it under 10 ps, and aim the ECO's threshold-voltage
+swaps at +5 ps on every endpoint under that, clock gates and launching
+registers included (runs/019). Their build (a fresh clone, `make signoff`,
+8 threads, from 14:37) read +12.06 ps at placement (runs/018: +1.81 ps) and
++7.3 ps at global route after the second repair (runs/018: -5.3 ps after
+its one repair), with no overflow; its detailed routing was in its second
+iteration when this commit was made, and the ECO, the views and the
+sign-off run had not run. No build of this commit is signed off.
+
 ## Building and testing
 
 The project needs the machine's `signoff` command, OpenROAD-flow-scripts in
@@ -143,11 +159,14 @@ the content of its inputs changes:
     make signoff        # all of the above, signoff's full run and the own checks
     make depths         # synthesis at node buffer depths 1, 2 and 4
 
-`make signoff` from a clean checkout takes 5 to 6 hours on 8 threads
+`make signoff` from a clean checkout took 5 to 6 hours on 8 threads
 (5 h 6 min in runs/010, 5 h 53 min in runs/014, 5 h 8 min in runs/015): about 4 hours to GDS, of
 which detailed routing is 2 h 10 min to 2 h 40 min at up to 44 GB of
 memory, and the sign-off run after it (1 h to 1 h 30 min; its longest
-checks are routing and the timing-constraint checks).
+checks are routing and the timing-constraint checks). With the setup
+margins of commit 45ef430 the stages before detailed routing took about 3 h 50 min
+and the first iteration of detailed routing 1 h 15 min (runs/019), so a
+build of this commit takes longer; its full time is not known yet.
 Beside the sign-off run, the power script writes the idle, quarter-load
 and full-load power reports of the routed design to
 `build/rdh/views/rdh_power_*.rpt`; the release's copies are under `views/`.
@@ -202,9 +221,15 @@ without the window reports and on a missing sign-off report).
 
 - Setup of the release 1.3 build: -3.3 ps at SS in sign-off on merge-tree
   entry gates, -1.5 ps in the flow's ECO on a path from bank 3's read
-  register tag. A fix on the routed database (the ECO's reroute, `make eco
-  ECO_REROUTE=1`) or on the bank path in the RTL, then a new sign-off run,
-  the power reports, the record and `signoff run --release`.
+  register tag (runs/018). The flow of commits 45ef430 and 9d12075 adds
+  setup margins and aims the ECO at +5 ps (runs/019); its build has to run
+  to the end, then its views are committed, `make signoff` judges it, and
+  the power reports, the record and `signoff run --release` follow. Until
+  then `make signoff` of this commit fails.
+- The ECO's procedures, tried on the clock-tree database with the
+  placement estimate, read hold at SS 42 ps worse after the leakage
+  recovery; the cause was not found (runs/019). The routed build of
+  runs/018 read no such change.
 - Predictions that stay inexact: where the round-robin pointer puts a higher
   entering flit of a bank ahead of the bank's lowest one, both are predicted
   to release, and so is a later flit of the same entry whose count would come
