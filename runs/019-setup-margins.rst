@@ -95,13 +95,13 @@ Global routing had no overflow before the repair. The repairs of the route
 stage ran from 16:32 to 17:58 (runs/018: the whole stage before detailed
 routing took less than two hours from the start of the build). Detailed
 routing started after 17:58. Its first pass (iteration 0) took 1 h 15 min
-of elapsed time at up to 39.6 GB and left 42,836 violations; the next
-iteration was at 20% at 19:56.
+of elapsed time at up to 39.6 GB and left 42,836 violations; iteration 1,
+about as long, left 6,998, and iteration 2 started at about 21:05.
 
 Sign-off
 --------
 
-Not reached in this session: detailed routing was in its second iteration
+Not reached in this session: detailed routing was in its third iteration (iteration 2)
 when this record was written, and the extraction, the ECO, fill, the views,
 the sign-off run, the power script's reports and ``signoff run --release``
 had not run. Whether the margins close the 3.3 ps that sign-off read in

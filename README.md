@@ -116,8 +116,8 @@ swaps at +5 ps on every endpoint under that, clock gates and launching
 registers included (runs/019). Their build (a fresh clone, `make signoff`,
 8 threads, from 14:37) read +12.06 ps at placement (runs/018: +1.81 ps) and
 +7.3 ps at global route after the second repair (runs/018: -5.3 ps after
-its one repair), with no overflow; its detailed routing was in its second
-iteration when this commit was made, and the ECO, the views and the
+its one repair), with no overflow; its detailed routing was in its third
+iteration (6,998 violations left after the second) when this commit was made, and the ECO, the views and the
 sign-off run had not run. No build of this commit is signed off.
 
 ## Building and testing
