@@ -16,11 +16,12 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY := fakeregfile_128x64
 
-.PHONY: cts edits route finish eco views
+.PHONY: cts edits grt route finish eco views
 
 $(BUILD)/stamps/cts.sha: STAMP_INPUTS = flow/cts.tcl flow/clock_branches.tcl scripts/scan_restitch.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/edits.sha: STAMP_INPUTS = flow/edits.tcl flow/electrical.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/route.sha: STAMP_INPUTS = flow/route.tcl flow/electrical.tcl constraints/rdh_func.sdc
+$(BUILD)/stamps/detail_route.sha: STAMP_INPUTS = flow/detail_route.tcl flow/electrical.tcl constraints/rdh_func.sdc
 $(BUILD)/stamps/finish.sha: STAMP_INPUTS = flow/finish.tcl constraints/rdh_func.sdc scripts/layout_image.py
 $(BUILD)/stamps/eco.sha: STAMP_INPUTS = flow/eco.tcl flow/electrical.tcl constraints/rdh_func.sdc
 # the reroute runs only with ECO_REROUTE=1 (about 2 h); asking for it renews the stage
@@ -40,10 +41,16 @@ $(BUILD)/5_0_edits.odb: $(BUILD)/4_cts.odb $(BUILD)/stamps/edits.sha
 	$(CORNERS_ENV) $(call RUN_OPENROAD,edits)
 	cat $(BUILD)/reports/edits_summary.rpt
 
-# global route, repair, antenna repair and detailed route
-route: $(BUILD)/5_route.odb
-$(BUILD)/5_route.odb: $(BUILD)/5_0_edits.odb $(BUILD)/stamps/route.sha
+# global route, repair and antenna repair; the database is where detailed routing starts
+grt: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_0_edits.odb $(BUILD)/stamps/route.sha
 	$(CORNERS_ENV) $(call RUN_OPENROAD,route)
+	cat $(BUILD)/reports/route_summary.rpt
+
+# detailed route, extraction and timing on the extracted parasitics
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/detail_route.sha
+	$(CORNERS_ENV) $(call RUN_OPENROAD,detail_route)
 	cat $(BUILD)/reports/route_summary.rpt
 
 # electrical ECO on the routed database, only where a limit is still missed: the same edits, repair, reroute

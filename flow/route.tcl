@@ -2,6 +2,9 @@ set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set reports $build/reports
 
+# Global route, timing repair on its parasitics and antenna repair. The database written at
+# the end is the next stage's start (flow/detail_route.tcl), so that detailed routing, which
+# is most of the build's time, can start again without this stage.
 read_db $build/5_0_edits.odb
 
 # corners
@@ -96,33 +99,4 @@ report_electrical "global route after repair" 50.0
 repair_antennas
 check_placement -verbose
 write_db $build/5_1_grt.odb
-if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
-  # for judging a change at global route: the stage ends here without a routed database
-  close $summary
-  exit
-}
-
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $reports/route_antennas.rpt
-note "detailed route violations [drt::detailed_route_num_drvs]"
-note "antenna violations [ant::antenna_violation_count]"
-if {![design_is_routed]} {
-  error "some nets are not routed"
-}
-
-# The router's patches are dropped by extraction, so the database is written first.
-write_db $build/5_route.odb
-
-# timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
-read_spef -corner typical $build/5_route.spef
-report_slack "detailed route, extracted" $reports/route_summary.rpt
-report_electrical "detailed route, extracted" 50.0
-report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/route_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/route_hold.rpt
 close $summary

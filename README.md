@@ -151,7 +151,8 @@ the content of its inputs changes:
     make place          # repair and detailed placement, reports, picture
     make cts            # macro clock buffers, clock tree, buffers sized to load, balance, chains by leaf, setup and hold repair
     make edits          # tie cells beside their readers, port buffers, clock leaf twins (leaves judged again, up to six rounds)
-    make route          # global route, repair, detailed route, extraction
+    make grt            # global route, setup and hold repair, antenna repair
+    make route          # detailed route from the global-route database, extraction
     make eco            # Vt swaps in place (slow clock leaves, short hold paths, setup, leakage); check; ECO_REROUTE=1 edits and reroutes
     make finish         # fill, final database, netlist, parasitics, GDS
     make views          # LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order
@@ -181,8 +182,9 @@ of any path that falls under 10 ps restored (runs/007 to runs/009).
 Where a limit is still missed after that, it reports
 it, and its edits and reroute run only with `make eco ECO_REROUTE=1`, since
 the reroute walks the whole die and costs about as long as the first
-detailed route (runs/005). `ROUTE_STOP=grt make route` ends the route stage
-after global routing, for judging a change there.
+detailed route (runs/005). `make grt` ends after global routing and its
+repairs, for judging a change there; detailed routing is a stage of its own
+(`flow/detail_route.tcl`), which starts from the global-route database.
 
 `build/` may be a link to a folder outside the checkout.
 
