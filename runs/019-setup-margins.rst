@@ -44,9 +44,27 @@ The ECO procedures were tried on this build's clock-tree database with the
 placement estimate and a 30 ps target (a scratch copy of the script, not
 committed): setup went from -10.4 ps to +29.9 ps on 349 SLVT swaps, and the
 session ran to the end of the leakage recovery. That trial also read hold at
-SS worse after the leakage recovery (-12.5 to -54.4 ps) on that database;
-the cause was not found before the trial was stopped, and on the routed
-database the ECO reports hold after the recovery (below).
+SS worse after the leakage recovery (-12.5 to -54.4 ps) on that database.
+
+The cause is the trial's timer, not the swaps. Two more trials on the same
+database (scratch scripts, 4 threads) ran only the recovery's swaps to LVT
+and then put every cell back to SLVT, so that the netlist ended as it began:
+
+- under the placement estimate, hold at SS read +14.0 ps before and
+  -35.2 ps after (FF: -23.0 and -47.2 ps). On the worst path, a merge-tree
+  register's output drives a port buffer's scan input; its net read 16.4 fF
+  before and 2.9 fF after, its pin loads without the wire, so the register's
+  clock-to-output fell from 121.0 to 68.2 ps. A fresh placement estimate
+  gave back +14.0 ps. A cell swapped in place thus leaves its nets without
+  estimated wire until the next estimate.
+- with the same estimate written out as SPEF and read back per corner, as
+  the ECO reads the route stage's extraction, every slack was the same
+  before and after (setup -10.2 ps, hold +16.6 ps SS and -23.4 ps FF); with
+  its 10,288 cells at LVT (the cells with 25 ps of setup slack under these
+  parasitics), setup at SS read -111.0 ps before they went back.
+
+The ECO on the routed database is therefore not touched by this; a trial of
+its procedures before routing has to estimate again after its swaps.
 
 Build
 -----

@@ -228,10 +228,12 @@ without the window reports and on a missing sign-off report).
   to the end, then its views are committed, `make signoff` judges it, and
   the power reports, the record and `signoff run --release` follow. Until
   then `make signoff` of this commit fails.
-- The ECO's procedures, tried on the clock-tree database with the
-  placement estimate, read hold at SS 42 ps worse after the leakage
-  recovery; the cause was not found (runs/019). The routed build of
-  runs/018 read no such change.
+- The ECO's procedures can be tried before routing only with care: under
+  the placement estimate, a cell swapped in place leaves its nets with pin
+  loads only until the next estimate, so slack read after the swaps is wrong
+  (hold at SS read 14.0 ps before and -35.2 ps after swapping 10,368 cells
+  to LVT and back, runs/019). With the extracted parasitics that the ECO
+  reads, the same swap and swap back left every slack unchanged.
 - Predictions that stay inexact: where the round-robin pointer puts a higher
   entering flit of a bank ahead of the bank's lowest one, both are predicted
   to release, and so is a later flit of the same entry whose count would come
