@@ -39,6 +39,10 @@ Changes
   within its margin or, where it was under it before, gets no worse. Paths
   that start or end at a port are passed over by the swaps (a trial on the
   clock-tree database stopped on an input port's path).
+- ``flow/route.tcl``, ``flow/detail_route.tcl`` and ``flow/backend.mk``
+  (commit b832e65): detailed routing, extraction and the extracted timing
+  reports move from the route stage into a stage of their own that starts
+  from the global-route database (below).
 
 The ECO procedures were tried on this build's clock-tree database with the
 placement estimate and a 30 ps target (a scratch copy of the script, not
@@ -114,18 +118,64 @@ stage ran from 16:32 to 17:58 (runs/018: the whole stage before detailed
 routing took less than two hours from the start of the build). Detailed
 routing started after 17:58. Its first pass (iteration 0) took 1 h 15 min
 of elapsed time at up to 39.6 GB and left 42,836 violations; iteration 1,
-about as long, left 6,998, and iteration 2 started at about 21:05.
+about as long, left 6,998, and iteration 2 started at about 21:05. The
+stop of the session ended that run.
+
+Detailed route started again
+----------------------------
+
+Commit b832e65 makes detailed routing a stage of its own
+(``flow/detail_route.tcl``), which reads the global-route database
+(``5_1_grt.odb``) that the route stage writes; the route stage now ends
+there. This build's global-route database was kept, and its detailed
+routing was started again from it at 22:01 the same day, by a scratch
+script with the stage's commands (8 threads; the script also made a
+placement estimate, which the stage does not, and which writes nothing to
+the database). The route stage's commands up to that database are the
+same in b832e65 as in 9d12075, so the build's stamps for both stages were
+written for b832e65's files by hand, and ``make`` goes on from the routed
+database.
+
+A detailed route that starts from the saved database does not repeat one
+that starts inside the route stage: track assignment laid 80,090 vertical
+wires against 80,076, and iteration 0 left 43,098 violations against
+42,836. The layout of this build is therefore that of commit b832e65's flow,
+which always starts detailed routing from the saved database. That a clean
+build of b832e65 repeats it exactly has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - detailed route, from the saved database
+     - violations left
+     - elapsed
+   * - iteration 0
+     - 43,098
+     - 58 min (peak 38.2 GB)
+   * - iteration 1
+     - 7,013
+     - 1 h 42 min for iterations 0 and 1 (peak 40.8 GB)
+   * - iteration 2
+     - 5,961 at 70% of the pass
+     - about 50 min to 70%
+
+Iterations 0 to 2 are about as slow here as in the first attempt, where
+earlier builds of this design (runs/010 to runs/015) took 2 h 10 min to
+2 h 40 min for the whole of detailed routing. Most of iteration 0's
+violations are end-of-line keep-outs on M2 (14,646); why this layout routes
+so much more slowly was not looked into.
 
 Sign-off
 --------
 
-Not reached in this session: detailed routing was in its third iteration (iteration 2)
-when this record was written, and the extraction, the ECO, fill, the views,
-the sign-off run, the power script's reports and ``signoff run --release``
-had not run. Whether the margins close the 3.3 ps that sign-off read in
+Not reached: detailed routing was in iteration 2 of its second start when
+this record was written, and the extraction, the ECO, fill, the views, the
+sign-off run, the power script's reports and ``signoff run --release`` had
+not run. Whether the margins close the 3.3 ps that sign-off read in
 runs/018 is therefore not known. Synthesis reproduced runs/018's netlist
 size (floorplan at 47.9% of the frozen core).
 
-Next: the build to the end (about 7 hours to GDS at this build's pace, or
-more), then ``make signoff``'s sign-off run with this build's views in the
+Next: the build from the routed database to the end (the ECO, fill, the
+views), then ``make signoff``'s sign-off run with this build's views in the
 checkout.

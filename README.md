@@ -39,10 +39,12 @@ limits (`make signoff`, 8 threads, from 16:29, record runs/018). The commits
 from 31d1f07 to adc6be7 change no stage of the flow: they add the power
 reports' output to the power script, that build's views and picture, and
 documents. Commits 45ef430 and 9d12075 change the flow's setup repair and
-ECO (runs/019), so `make signoff` of this commit lays out a different design
-from runs/018's, whose views are the ones committed; that build has not
-reached its end yet, and its sign-off run would find its views differing
-from the committed ones (check `rebuilt`) until they are replaced. The
+ECO, and b832e65 starts detailed routing from the saved global-route
+database (runs/019), so `make signoff` of this commit lays out a different
+design from runs/018's, whose views are the ones committed; that build has
+not reached its end yet, and its sign-off run would find its views
+differing from the committed ones (check `rebuilt`) until they are
+replaced. The
 figures below come from the build of runs/018 unless their source says otherwise: "sign-off" is the `signoff run`
 inside its `make signoff`, "flow" the flow's own reports, "power script"
 `scripts/power_windows.py` on its final database with its SPEF.
@@ -116,9 +118,12 @@ swaps at +5 ps on every endpoint under that, clock gates and launching
 registers included (runs/019). Their build (a fresh clone, `make signoff`,
 8 threads, from 14:37) read +12.06 ps at placement (runs/018: +1.81 ps) and
 +7.3 ps at global route after the second repair (runs/018: -5.3 ps after
-its one repair), with no overflow; its detailed routing was in its third
-iteration (6,998 violations left after the second) when this commit was made, and the ECO, the views and the
-sign-off run had not run. No build of this commit is signed off.
+its one repair), with no overflow. Its detailed routing, stopped with the
+session in iteration 2, was started again from the saved global-route
+database, as the flow of commit b832e65 does; that start left 7,013
+violations after iteration 1 and was in iteration 2 when this commit was
+made, and the ECO, the views and the sign-off run had not run. No build of
+this commit is signed off.
 
 ## Building and testing
 
@@ -165,9 +170,11 @@ the content of its inputs changes:
 which detailed routing is 2 h 10 min to 2 h 40 min at up to 44 GB of
 memory, and the sign-off run after it (1 h to 1 h 30 min; its longest
 checks are routing and the timing-constraint checks). With the setup
-margins of commit 45ef430 the stages before detailed routing took about 3 h 50 min
-and the first iteration of detailed routing 1 h 15 min (runs/019), so a
-build of this commit takes longer; its full time is not known yet.
+margins of commit 45ef430 the stages before detailed routing took about 3 h 50 min,
+and detailed routing took 1 h 42 min for its first two iterations and about
+an hour for the third (runs/019), so a build of this commit takes longer;
+its full time is not known yet. `make route` starts detailed routing again
+from the global-route database where a build was stopped.
 Beside the sign-off run, the power script writes the idle, quarter-load
 and full-load power reports of the routed design to
 `build/rdh/views/rdh_power_*.rpt`; the release's copies are under `views/`.
