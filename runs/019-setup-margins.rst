@@ -152,30 +152,34 @@ build of b832e65 repeats it exactly has not been run.
      - elapsed
    * - iteration 0
      - 43,098
-     - 58 min (peak 38.2 GB)
+     - 58 min 43 s (peak 38.2 GB)
    * - iteration 1
      - 7,013
-     - 1 h 42 min for iterations 0 and 1 (peak 40.8 GB)
+     - 1 h 42 min (peak 40.8 GB), beside the scratch timing trials above
    * - iteration 2
-     - 5,961 at 70% of the pass
-     - about 50 min to 70%
+     - 5,404
+     - 1 h 22 min, alone on the machine
 
-Iterations 0 to 2 are about as slow here as in the first attempt, where
-earlier builds of this design (runs/010 to runs/015) took 2 h 10 min to
-2 h 40 min for the whole of detailed routing. Most of iteration 0's
-violations are end-of-line keep-outs on M2 (14,646); why this layout routes
-so much more slowly was not looked into.
+The router's elapsed times are its own (``DRT-0267``, one an iteration);
+pin access before them took 9 min 28 s. With 5,404 violations left after
+three iterations that took four hours, the run could not end within the
+session, and it was stopped at 02:27 in iteration 3, so this build has no
+routed database. Earlier builds of this design took 2 h 10 min to
+2 h 40 min for the whole of detailed routing (runs/010 to runs/015, and
+runs/018 from 18:25 to 20:51), with 28 and 39 minutes for the first two
+iterations in runs/015. Most of iteration 0's violations here are
+end-of-line keep-outs on M2 (14,646 of 43,098); why this layout routes so
+much more slowly has not been found.
 
 Sign-off
 --------
 
-Not reached: detailed routing was in iteration 2 of its second start when
-this record was written, and the extraction, the ECO, fill, the views, the
-sign-off run, the power script's reports and ``signoff run --release`` had
-not run. Whether the margins close the 3.3 ps that sign-off read in
+Not reached: detailed routing was stopped in iteration 3 of its second
+start, and the extraction, the ECO, fill, the views, the sign-off run, the
+power script's reports and ``signoff run --release`` did not run. Whether the margins close the 3.3 ps that sign-off read in
 runs/018 is therefore not known. Synthesis reproduced runs/018's netlist
 size (floorplan at 47.9% of the frozen core).
 
-Next: the build from the routed database to the end (the ECO, fill, the
-views), then ``make signoff``'s sign-off run with this build's views in the
-checkout.
+Next: a detailed route that ends within a session, then the ECO, fill,
+the views and ``make signoff``'s sign-off run with this build's views in
+the checkout.

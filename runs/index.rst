@@ -442,12 +442,12 @@ FF. A dash means the stage did not reach that figure.
      - 018
    * - release 1.3 build with setup margins
      - 45ef430 and 9d12075, fresh clone (``make signoff``); detailed route started again from the saved global-route database as in b832e65
-     - detailed route, iteration 2 of the second start
+     - detailed route, stopped in iteration 3 of the second start
      - +12.06 at placement; +7.3 at global route after the second repair
      - 0 at global route
      - +6.1 FF (global route)
      - 0
-     - 43,098 after iteration 0, 7,013 after iteration 1 (second start)
+     - 43,098, 7,013 and 5,404 after iterations 0, 1 and 2 (second start)
      - 101,340 placed
      - 019
 

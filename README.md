@@ -120,10 +120,11 @@ registers included (runs/019). Their build (a fresh clone, `make signoff`,
 +7.3 ps at global route after the second repair (runs/018: -5.3 ps after
 its one repair), with no overflow. Its detailed routing, stopped with the
 session in iteration 2, was started again from the saved global-route
-database, as the flow of commit b832e65 does; that start left 7,013
-violations after iteration 1 and was in iteration 2 when this commit was
-made, and the ECO, the views and the sign-off run had not run. No build of
-this commit is signed off.
+database, as the flow of commit b832e65 does; that start left 43,098,
+7,013 and 5,404 violations after iterations 0, 1 and 2, which took 4 hours,
+and was stopped in iteration 3 since it could not end within the session.
+The build has no routed database, and the ECO, the views and the sign-off
+run did not run. No build of this commit is signed off.
 
 ## Building and testing
 
@@ -171,9 +172,9 @@ which detailed routing is 2 h 10 min to 2 h 40 min at up to 44 GB of
 memory, and the sign-off run after it (1 h to 1 h 30 min; its longest
 checks are routing and the timing-constraint checks). With the setup
 margins of commit 45ef430 the stages before detailed routing took about 3 h 50 min,
-and detailed routing took 1 h 42 min for its first two iterations and about
-an hour for the third (runs/019), so a build of this commit takes longer;
-its full time is not known yet. `make route` starts detailed routing again
+and detailed routing took 59 min, 1 h 42 min and 1 h 22 min for its first
+three iterations and left 5,404 violations (runs/019), so a build of this
+commit takes longer than a working day; its full time is not known. `make route` starts detailed routing again
 from the global-route database where a build was stopped.
 Beside the sign-off run, the power script writes the idle, quarter-load
 and full-load power reports of the routed design to
@@ -235,6 +236,12 @@ without the window reports and on a missing sign-off report).
   to the end, then its views are committed, `make signoff` judges it, and
   the power reports, the record and `signoff run --release` follow. Until
   then `make signoff` of this commit fails.
+- Detailed routing of the setup-margin build is about three times as slow
+  as in earlier builds of this design and converges slowly: 5,404
+  violations after three iterations and four hours (runs/019), where runs/018
+  routed clean in 2 h 26 min. Most of iteration 0's violations are
+  end-of-line keep-outs on M2. The cause has not been found; until it is,
+  the build cannot reach sign-off within one working session.
 - The ECO's procedures can be tried before routing only with care: under
   the placement estimate, a cell swapped in place leaves its nets with pin
   loads only until the next estimate, so slack read after the swaps is wrong
