@@ -171,6 +171,23 @@ iterations in runs/015. Most of iteration 0's violations here are
 end-of-line keep-outs on M2 (14,646 of 43,098); why this layout routes so
 much more slowly has not been found.
 
+Three scratch runs on the same global-route database, after the stop,
+looked for a way to end detailed routing within a session:
+
+- iteration 0 alone (``-droute_end_iter 0``, 8 threads) left 43,098
+  violations again, so the route from that database repeats at a fixed
+  thread count; it took 1 h 13 min with pin access, and its database was
+  written.
+- a detailed route started on that database did not go on from its wires:
+  track assignment was laid anew (80,090 vertical wires, as from the global
+  route), the new iteration 0 began at 0 violations, and the router reported
+  ``DRT-1231`` (a flip-flop's data pin without an access point). It was
+  stopped 6 minutes into that iteration. Detailed routing therefore cannot
+  be split into runs by its iterations with this router.
+- 14 threads in place of 8 took pin access from 9 min 28 s to 6 min 34 s
+  and iteration 0 to 30% in 7 min 14 s against 8 min 44 s; that run was
+  stopped there.
+
 Sign-off
 --------
 

@@ -241,7 +241,10 @@ without the window reports and on a missing sign-off report).
   violations after three iterations and four hours (runs/019), where runs/018
   routed clean in 2 h 26 min. Most of iteration 0's violations are
   end-of-line keep-outs on M2. The cause has not been found; until it is,
-  the build cannot reach sign-off within one working session.
+  the build cannot reach sign-off within one working session. A detailed
+  route started on a partly routed database lays its tracks anew and does
+  not go on from the wires, and 14 threads ran about 1.2 times as fast as 8
+  (runs/019).
 - The ECO's procedures can be tried before routing only with care: under
   the placement estimate, a cell swapped in place leaves its nets with pin
   loads only until the next estimate, so slack read after the swaps is wrong
