@@ -176,7 +176,8 @@ looked for a way to end detailed routing within a session:
 
 - iteration 0 alone (``-droute_end_iter 0``, 8 threads) left 43,098
   violations again, so the route from that database repeats at a fixed
-  thread count; it took 1 h 13 min with pin access, and its database was
+  thread count; pin access took 11 min 54 s and the iteration 1 h 10 min
+  (1 h 23 min from start to end, 36.0 GB at most), and its database was
   written.
 - a detailed route started on that database did not go on from its wires:
   track assignment was laid anew (80,090 vertical wires, as from the global
